@@ -50,19 +50,19 @@ vertex": it is never stored.
 Candidate word
 ~~~~~~~~~~~~~~
 
-=========  =====  =====================================================
+=========  =====  ==========================================================================
 Field      Bits   Meaning
-=========  =====  =====================================================
+=========  =====  ==========================================================================
 type       45     0
 nonpoint   44     1 when the photon matches no vertex or misses the beamline
 vertex     43:41  index of the first matching vertex, 0 when none
 sector     40:38  phi sector 0 to 5
-pos_rank   37:34  arrival rank of the positive track among its sector's positive tracks
-neg_rank   33:30  arrival rank of the negative track among its sector's negative tracks
+pos_rank   37:34  arrival rank, from 0, of the positive track among the sector's stored ones
+neg_rank   33:30  arrival rank, from 0, of the negative track among the sector's stored ones
 zconv      29:18  z of the conversion, z LSB, ``sat(rnd(zsum, 1), 12)``
 xconv      17:9   x of the conversion, ``sat(rnd(xs, 9), 9)``, LSB 512 position LSBs
 yconv      8:0    y of the conversion, ``sat(rnd(ys, 9), 9)``
-=========  =====  =====================================================
+=========  =====  ==========================================================================
 
 Trailer word
 ~~~~~~~~~~~~
@@ -240,7 +240,9 @@ Vertex table
 
 Two event slots of eight z positions. Vertices are stored in arrival order; a
 ninth or later vertex is dropped and counted, and the reserved code is never
-stored. ``vtx_last`` ends the list, also on a dropped or reserved word.
+stored. A reserved word is not counted as a drop either and takes none of the
+eight places, wherever it stands in the list. ``vtx_last`` ends the list, also
+on a dropped or reserved word.
 ``vtx_ready`` is low while the slot that the next list will use still belongs
 to an event whose trailer has not left the pointing unit.
 
