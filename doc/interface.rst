@@ -110,10 +110,13 @@ Core reset (``rst_n``)
   skid register, the stall, the cut registers (to their reset values) and
   the statistics counters. The contents of the macros are not cleared and
   are never read before they are written again.
-- While it is active, and until the synchronized reset has ended,
-  ``trk_ready``, ``vtx_ready`` and ``cand_valid`` are low. The first cycle in
-  which they can be high is the third ``clk`` cycle after ``rst_n`` rises.
-  Words offered during reset are simply not taken.
+- The synchronized reset takes effect at the second ``clk`` rising edge after
+  ``rst_n`` falls and ends at the second after it rises. While it is in
+  effect, ``trk_ready``, ``vtx_ready`` and ``cand_valid`` are low, so no word
+  moves. A word that moves in the cycles between the fall of the pin and the
+  start of the synchronized reset belongs to the traffic that the reset
+  discards. The first cycle in which the three outputs can be high again is
+  the third ``clk`` cycle after ``rst_n`` rises.
 - After a core reset alone, both sources must restart at an event boundary
   (the first track word and the first vertex word after the reset begin a new
   event), and the consumer must discard any partial event it received.
@@ -129,10 +132,11 @@ Register port reset (``cfg_rst_n``)
 
 - Minimum length: 4 ``cfg_clk`` cycles (32 ns) low.
 - It clears the request-pending and acknowledge flops. ``reg_ack`` is low
-  while it is active. The captured address, write flag and data are not
-  cleared, so a request already seen by the core is finished on unchanged
-  values without any effect on the port. Whether such a write is applied is
-  free.
+  while the synchronized reset is in effect (from the second ``cfg_clk``
+  rising edge after ``cfg_rst_n`` falls to the second after it rises). The captured address,
+  write flag and data are not cleared, so a request already seen by the core
+  is finished on unchanged values without any effect on the port. Whether such
+  a write is applied is free.
 - After it ends, a new request is accepted only once the core's acknowledge
   has returned low, so two requests never overlap in the core.
 - It does not touch the core: events, candidates and cut registers continue.

@@ -271,7 +271,10 @@ larger charge once the smaller is exhausted. The bank read is followed by the
 6:1 read mux and two register stages, after which the word is written into the
 track file at its bank entry. A sector's first write happens no earlier than
 the cycle after the previous sector's last pair was issued, so no pair of the
-previous sector can read a new word through the bypass.
+previous sector can read a new word through the bypass. The loader launches
+the next sector's first read once the scheduler holds every track of the
+current sector and has at most ``3 x LANES`` of its pairs left, so the first
+write follows the last pair at once.
 
 Track register file
 ~~~~~~~~~~~~~~~~~~~
@@ -311,28 +314,34 @@ Candidate merge
 Each lane ends in a four-entry FIFO of passing pairs and end markers. The
 merge passes one entry a cycle to the pointing unit, round-robin over the
 lanes whose head is a candidate. When the head of every lane FIFO is an end
-marker, it removes all of them and passes one trailer token instead. The
-merge passes nothing while the candidate buffer's free entries, less the
-tokens inside the pointing unit, are below a margin that covers the stall's
-latency.
+marker, it removes all of them and passes one trailer token instead. An empty
+FIFO offers its lane's output as its head in the same cycle. The merge passes
+a token only while the candidate buffer has more free entries than there are
+tokens between the merge and the buffer, so every token in the pointing unit
+already owns an entry.
 
 Pointing unit and candidate buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 One pointing unit behind the merge takes one token a cycle with a fixed
-latency, counts the event's candidates and builds the candidate or trailer
-word. The words go into the 32-entry candidate buffer (one 32 x 46 macro used
-as a FIFO) and out through a skid register behind ``cand_valid`` and
-``cand_ready``. After a trailer is written, the event's vertex slot is freed.
+latency and builds the candidate word. The candidate buffer counts the
+event's candidates and builds the trailer word from a trailer token. The
+words go into the 32-entry candidate buffer (one 32 x 46 macro used as a
+FIFO) and out through an output register with two skid registers behind
+``cand_valid`` and ``cand_ready``. A word skips the macro while nothing older
+waits in it. ``cand_ready`` reaches only the output control and clock-gate
+enables, never a macro pin. After a trailer is written, the event's vertex
+slot is freed.
 
 Stall
 ~~~~~
 
-A registered stall is raised when any lane FIFO's free entries fall to what
-the lanes can still deliver in the stall's latency. It freezes the loader
-(read launch, both stages and the file write), the scheduler and every lane
-stage. The merge keeps moving while the buffer has room. So no candidate is
-lost and no sector is half loaded past the scheduler.
+A registered stall is raised in the cycle after any lane FIFO holds three or
+more of its four entries, because the lanes deliver one more word before a
+raised stall takes effect. It freezes the loader (read launch, both stages and
+the file write), the scheduler and every lane stage. The merge keeps moving
+while the buffer has room. So no candidate is lost and no sector is half
+loaded past the scheduler.
 
 Order
 ~~~~~
@@ -345,22 +354,28 @@ Throughput
 
 The worst-case event has six sectors of eight positive and eight negative
 tracks, 384 pair tests. With alternating load, a sector's first pair is due
-at its second write, and at two lanes the 64 pairs issue in about 34 cycles.
-Adding about 4 cycles between sectors for the load path gives about 228
-cycles of issue. The lanes, the merge, the pointing unit and the buffer add
-about 40 cycles of latency, so the event completes about 270 cycles after its
-last input, inside the 300-cycle bound. The bench measures the figure
-``event_cycles`` from the acceptance of the later of the event's ``trk_eoe``
-and ``vtx_last`` words to the acceptance of its trailer.
+at its second write. From the fifth write on, more pairs are due than two
+lanes can take, so at two lanes the 64 pairs issue in 33 cycles, from the
+second write to the last pair. The next sector's first write follows that
+pair at once, so a sector takes 34 cycles. The first pair issues 7 cycles
+after the event's last input, and the last pair about 209 cycles after it.
+The end marker, the lane input registers, the merge and the output
+registers add 4 cycles, and the lanes and the pointing unit add their
+latencies. An event without candidates therefore completes
+``213 + LANE_LATENCY + POINT_LATENCY`` cycles after its last input, 256 at
+the present latencies of 31 and 12, inside the 300-cycle bound. The bench measures the
+figure ``event_cycles`` from the acceptance of the later of the event's
+``trk_eoe`` and ``vtx_last`` words to the acceptance of its trailer.
 
 The output carries one word a cycle. Candidates that appear late in the
 event are bound by the port: with ``N`` conversions among the last-issued
-pairs, the event takes about ``270 + N / 2`` cycles at two lanes, because the
-lanes deliver two a cycle and the port takes one. The 300-cycle bound
-therefore covers about 60 candidates placed in the last sector's pairs (the
-worst placement), and any count that is spread evenly over the event's pairs
-up to about 200. Events with more candidates are checked for no loss and for
-the 450-cycle cadence instead.
+pairs, the event takes about ``N / 2`` cycles more at two lanes, because the
+lanes deliver two a cycle and the port takes one. With all 64 pairs of the
+last sector passing (the worst placement) the event takes 31 cycles more,
+287 at the present latencies, so the 300-cycle bound covers that case while
+``LANE_LATENCY + POINT_LATENCY`` is at most 56. A count of about 200 spread
+evenly over the event's pairs adds about 15 cycles. Events with more
+candidates are checked for no loss and for the 450-cycle cadence instead.
 
 Clocks and resets
 -----------------

@@ -1,0 +1,121 @@
+// Register block: performs the captured register access in the core and holds the register map.
+module cpf_reg_block (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    input  logic        request_pending,
+    input  logic        request_write,
+    input  logic [15:0] request_address,
+    input  logic [31:0] request_wdata,
+    output logic        core_ack,
+    output logic [31:0] core_rdata,
+
+    input  logic        trailer_written,
+    input  logic        candidate_written,
+    input  logic        track_dropped,
+    input  logic        vertex_dropped,
+
+    output logic        accept_all,
+    output logic [15:0] tang_tol,
+    output logic [11:0] z_window,
+    output logic [15:0] miss_max,
+    output logic [15:0] event_number
+);
+
+    localparam logic [31:0] BLOCK_ID = 32'h4350_4601;
+
+    // REQUEST SYNCHRONIZER
+    logic pending_synced;
+
+    cpf_sync u_request_sync (
+        .clk      (clk),
+        .data_in  (request_pending),
+        .data_out (pending_synced)
+    );
+
+    // ACCESS
+    // The acknowledge and read data are kept through a core reset, so that an acknowledged
+    // request completes. The access itself waits for the end of the reset.
+    logic access;
+    logic write_access;
+
+    assign access       = pending_synced && !core_ack && rst_n;
+    assign write_access = access && request_write;
+
+    always_ff @(posedge clk) begin
+        if (!pending_synced) begin
+            core_ack <= 1'b0;
+        end else if (access) begin
+            core_ack <= 1'b1;
+        end
+    end
+
+    // REGISTERS
+    logic [31:0] scratch;
+    logic [31:0] events;
+    logic [31:0] candidates;
+    logic [31:0] track_drops;
+    logic [31:0] vertex_drops;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            accept_all <= 1'b0;
+            tang_tol   <= 16'd64;
+            z_window   <= 12'd32;
+            miss_max   <= 16'd256;
+            scratch    <= '0;
+        end else if (write_access) begin
+            case (request_address)
+                16'h0001: accept_all <= request_wdata[0];
+                16'h0002: tang_tol   <= request_wdata[15:0];
+                16'h0003: z_window   <= request_wdata[11:0];
+                16'h0004: miss_max   <= request_wdata[15:0];
+                16'h0009: scratch    <= request_wdata;
+                default: ;
+            endcase
+        end
+    end
+
+    // STATISTICS
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            events       <= '0;
+            candidates   <= '0;
+            track_drops  <= '0;
+            vertex_drops <= '0;
+        end else begin
+            events       <= events + 32'(trailer_written);
+            candidates   <= candidates + 32'(candidate_written);
+            track_drops  <= track_drops + 32'(track_dropped);
+            vertex_drops <= vertex_drops + 32'(vertex_dropped);
+        end
+    end
+
+    assign event_number = events[15:0];
+
+    // READ
+    logic [31:0] read_value;
+
+    always_comb begin
+        case (request_address)
+            16'h0000: read_value = BLOCK_ID;
+            16'h0001: read_value = {31'd0, accept_all};
+            16'h0002: read_value = {16'd0, tang_tol};
+            16'h0003: read_value = {20'd0, z_window};
+            16'h0004: read_value = {16'd0, miss_max};
+            16'h0005: read_value = events;
+            16'h0006: read_value = candidates;
+            16'h0007: read_value = track_drops;
+            16'h0008: read_value = vertex_drops;
+            16'h0009: read_value = scratch;
+            default:  read_value = '0;
+        endcase
+    end
+
+    always_ff @(posedge clk) begin
+        if (access) begin
+            core_rdata <= read_value;
+        end
+    end
+
+endmodule
