@@ -1,0 +1,37 @@
+TOOLS_INCLUDED := 1
+
+# CORES
+CPUS ?= 0-3
+THREADS ?= 4
+PINNED = taskset -c $(CPUS)
+
+# SYNTHESIS
+SYNTH_TOOL = $(PINNED) gatesyn
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
+define synth_recipe
+	$(SYNTH_TOOL) tools/synth.tcl > $(1) 2>&1 || { tail -20 $(1); exit 1; }
+endef
+
+# LAYOUT
+LAYOUT_TOOL = $(PINNED) laypnr
+LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | tail -1)
+define layout_recipe
+	$(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real build folder with
+# its inputs one level below.
+EQUIVALENCE_TOOL = $(PINNED) eqcheck
+define equivalence_recipe
+	rm -rf $(1) && mkdir -p $(1)/in
+	cp $(2) $(1)/in/netlist.v
+	cp -r $(3) $(1)/in/stages
+	gatesyn ref --top $(TOP) -G LANES=$(LANES) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(SYNTH_LIBS))|' \
+	    -e 's|@CONSTANTS@|$(4)|' tools/eqcheck_job.yaml > $(1)/job.yaml
+	cd $(1) && $(EQUIVALENCE_TOOL) --config job.yaml > check.log 2>&1 || { tail -20 check.log; exit 1; }
+endef
+empty :=
+space := $(empty) $(empty)
+comma := ,
