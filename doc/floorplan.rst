@@ -1,0 +1,138 @@
+Floorplan and layout flow
+=========================
+
+The block is an L: a 1.5:1 bounding box whose north-east quarter belongs to
+the vertex finder. The die is a six-corner polygon, which the router and
+OpenROAD both accept, so rows, taps, the power grid and the pins follow the L
+directly and no blockage stands in for the missing quarter. The core is the
+same L, 1.08 um (four rows) inside the die on every edge.
+
+Outline
+-------
+
+We size the outline from the synthesized netlist at the start of the floorplan
+step, counting every flop at its scan twin's area (SDFHx1 is 0.3645 um2
+against 0.2916 um2 for DFFHQNx1), because the swap follows the floorplan.
+
+- The core L of a box W x H with W = 1.5 H and margin m has the area
+  (W - 2m)(H/2 - 2m) + (W/2 - 2m) H/2, close to 1.125 H^2.
+- H is raised in steps of 0.54 um (two rows, so the notch corner lies on a
+  row boundary) until cells and macros fill 54% of that area. W is rounded
+  to 0.108 um (four sites).
+- A frozen outline is passed to the step as ``DIE_SIZE="W H"`` and then
+  replaces the computed one.
+
+The first synthesis of the real RTL (``LANES`` = 2) gives the figures below.
+They rest on the typical-only macro views and are estimates.
+
+=============================  =================
+Quantity                       Value
+=============================  =================
+Standard cells                 106,000
+Cell area, flops as SDFH       18,071 um2
+Macro area (seven)             1,507 um2
+Bounding box                   273.0 x 182.0 um
+Core L                         36,290 um2
+Starting utilization           53.9%
+=============================  =================
+
+This is well above the planned box of about 190 x 127 um, since the netlist
+holds about twice the planned 51,000 cells.
+
+Macros
+------
+
+The six sector banks (``fakeregfile_64x64``, 8.36 x 28 um) stand along the
+north edge of the north-west quadrant in three pairs. Their pins lie on the
+west edge in R0, so the west bank of each pair is mirrored (MY) and both pin
+edges face a shared channel. Each pair is centred in a third of the quadrant.
+
+We size the channel for what has to stand in it:
+
+- each bank has 78 driven inputs (64 write data, two addresses of 6 bits and
+  two enables; the write mask is tied), and each may need about five hold
+  buffers, so a pair needs about 780 buffers or 68 um2,
+- the pair's share of the read multiplexer and the write-data fan-out adds
+  about 40 um2,
+- a 10.8 um channel beside a 28 um bank holds 302 um2, or 163 um2 of cells at
+  54%, which leaves room for repair,
+- 142 signal pins on a 28 um edge use a quarter of its 583 M4 tracks.
+
+A soft placement blockage of the channel's width and 5.4 um depth keeps the
+placer out of each channel's south mouth, where all of its wires leave.
+Rows are cut 1.08 um around every macro.
+
+The candidate buffer (``fakeregfile_32x46``) sits 6 um east of the middle of
+the south edge, in R0, so that its pins face the merge, the pointing unit and
+the output register in the middle.
+
+Pins
+----
+
+Pins stand on every eighth track, 0.384 um apart.
+
+==============================  ===========================================  =====
+Ports                           Place                                        Layer
+==============================  ===========================================  =====
+``trk_*``                       west edge, centred at three quarters of H    M4
+``vtx_*``                       notch's horizontal edge, from 2 um east of   M5
+                                the corner
+``reg_*``, ``cfg_clk``,         south edge, from 4 um                        M5
+``cfg_rst_n``
+``test_mode``, ``scan_*``       south edge, from 44 um                       M5
+``rst_n``, ``clk``              south edge, middle                           M5
+``cand_*``                      south edge, from 2 um east of the middle     M5
+==============================  ===========================================  =====
+
+Power grid
+----------
+
+Cells are fed by M1 and M2 follow-pin rails and straps on M8 and M9, with the
+block's supply pins on M9. Signals use M2 to M7.
+
+- M9 straps are 1.2 um wide, one of each net every 5.4 um. Every M2 rail
+  reaches each M9 strap that crosses it by a via stack.
+- M8 runs parallel to the rails, so an M8 strap over a rail would block the
+  stacks of the rails of the other net beside it. We draw the M8 straps
+  0.08 um wide midway between two rails, one of each net every 10.8 um, and
+  join them to M9 only. M9 carries the current.
+- The macros' supply pins are M4 bars across their width. The M9 straps above
+  reach them by via stacks, and the 5.4 um pitch puts at least one strap of
+  each net over every macro.
+- Via arrays between M8 and M9, and the stacks from M2 and M4, use a cut
+  pitch of 0.114 um.
+- M8 and M9 get the extraction rules' resistance (8.4e-3 and 8.9e-3 ohm per
+  square), which the platform leaves out.
+
+Scan
+----
+
+Every DFFHQN flop is replaced by the SDFH of the same drive after the power
+grid, keeping its name, with its scan enable on ``scan_en``. After a first
+global placement the flops are stitched by location:
+
+- flops are grouped by the clock port that reaches them through clock gates,
+- the ``clk`` flops are put in serpentine order over bands of 5.4 um and cut
+  into chains 0 to 6 of equal length, and the ``cfg_clk`` flops form chain 7,
+- a chain that would end on a synchronizer's first stage swaps its last two
+  flops,
+- each chain's last flop drives the port buffer of its ``scan_out`` bit in
+  place of the tie cell.
+
+The scan flops have QN only, so every chain inverts at each flop. The design
+is then placed again from scratch, timing driven.
+
+Checks
+------
+
+``make check`` runs two scripts in OpenROAD on the DEF files. The first fails
+on a constraint that matches nothing, an unconstrained endpoint, an illegal
+macro and an open supply pin. The second holds the layout to the floorplan:
+the L outline, utilization of the starting floorplan within 1.5 points of
+54%, the utilization of each quadrant after placement, macros inside the L
+with their orientations and channels, row keep-outs and channel blockages,
+pin edges by prefix, routing layers and the eight scan chains.
+
+Only the functional mode is checked for unconstrained endpoints. In shift
+mode ``scan_en`` holds every clock gate open, and the timer then passes no
+clock edge through them, so the gated flops read as unclocked there.

@@ -1,0 +1,98 @@
+ifndef TOOLS_INCLUDED
+include tools/tools.mk
+endif
+
+TOP := tenorite_cpf
+LANES ?= 2
+UTILIZATION := 0.54
+ROUTING_LAYERS := M2-M7
+FLOW_BUILD := build/flow
+LAYOUT_RESULTS := $(FLOW_BUILD)/layout
+LOGS := $(FLOW_BUILD)/logs
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+NLDM := $(PLATFORM_DIR)/lib/NLDM
+
+# RTL and libraries
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+MACRO_LIBS := $(NLDM)/fakeregfile_64x64.lib $(NLDM)/fakeregfile_32x46.lib
+LVT_LIBS := $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(NLDM)/asap7sc7p5t_$(group)_LVT_SS_*.lib.gz)) \
+    $(NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+SLVT_LIBS := $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(NLDM)/asap7sc7p5t_$(group)_SLVT_SS_*.lib.gz))
+SYNTH_LIBS := $(LVT_LIBS) $(SLVT_LIBS) $(MACRO_LIBS)
+
+export TOP LANES UTILIZATION ROUTING_LAYERS PLATFORM_DIR THREADS RTL_FILES SYNTH_LIBS
+export FLOW_LIBS := $(SYNTH_LIBS)
+export FLOW_SDC := constraints/func.sdc
+export SYNTH_SDC := constraints/func.sdc
+export SYNTH_OUT := $(FLOW_BUILD)/synth/$(TOP).v
+export SYNTH_STAGES := $(FLOW_BUILD)/synth/stages
+export SYNTH_REPORTS := $(FLOW_BUILD)/synth/reports
+export SYNTH_KEEP_HIERARCHY ?= 0
+export FLOW_NETLIST := $(SYNTH_OUT)
+export FLOW_RESULTS := $(LAYOUT_RESULTS)
+
+# The checks run in OpenROAD itself, on the DEF, so that they hold whichever tool made the layout.
+OPEN_LAYOUT_TOOL = taskset -c $(CPUS) openroad -exit -threads $(THREADS)
+
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+FLOORPLAN_SCRIPTS := flow/setup.tcl flow/timing.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl flow/scan_swap.tcl
+PLACE_SCRIPTS := flow/setup.tcl flow/timing.tcl flow/place.tcl flow/scan_stitch.tcl
+
+# CONTENT STAMPS
+# A stage runs again when the hash of its inputs' content changes; dates are not looked at.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(1)'; sha256sum $(2); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+$(FLOW_BUILD)/stamps/synth: FORCE
+	$(call stamp,$(SYNTH_VERSION) $(LANES) $(SYNTH_KEEP_HIERARCHY) $(SYNTH_LIBS),$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl)
+
+$(FLOW_BUILD)/stamps/floorplan: $(SYNTH_OUT) FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(UTILIZATION) $(DIE_SIZE),$(SYNTH_OUT) $(CONSTRAINTS) $(FLOORPLAN_SCRIPTS))
+
+$(FLOW_BUILD)/stamps/place: $(LAYOUT_RESULTS)/floorplan.def FORCE
+	$(call stamp,$(LAYOUT_VERSION),$(LAYOUT_RESULTS)/floorplan.def $(CONSTRAINTS) $(PLACE_SCRIPTS))
+
+FORCE:
+
+# STAGES
+.PHONY: synth floorplan place check check-flow check-floorplan eqcheck
+synth: $(SYNTH_OUT)
+floorplan: $(LAYOUT_RESULTS)/floorplan.def
+place: $(LAYOUT_RESULTS)/place.def
+
+$(SYNTH_OUT): $(FLOW_BUILD)/stamps/synth
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or has no files"; exit 1; }
+	@mkdir -p $(SYNTH_STAGES) $(SYNTH_REPORTS) $(LOGS)
+	$(call synth_recipe,$(LOGS)/synth.log)
+	@grep -E "FLOW-040" $(LOGS)/synth.log
+
+$(LAYOUT_RESULTS)/floorplan.def: $(FLOW_BUILD)/stamps/floorplan
+	@mkdir -p $(LAYOUT_RESULTS) $(LOGS)
+	$(call layout_recipe,flow/floorplan.tcl,$(LOGS)/floorplan.log)
+	@grep -E "^OUTLINE|^SCAN" $(LOGS)/floorplan.log
+
+$(LAYOUT_RESULTS)/place.def: $(FLOW_BUILD)/stamps/place
+	@mkdir -p $(LOGS)
+	$(call layout_recipe,flow/place.tcl,$(LOGS)/place.log)
+	@grep -E "^worst slack|^tns" $(LOGS)/place.log
+
+# CHECKS
+check: check-flow check-floorplan
+
+check-flow: $(LAYOUT_RESULTS)/place.def
+	$(OPEN_LAYOUT_TOOL) flow/check.tcl > $(LOGS)/check_flow.log 2>&1 || { grep -E "^CHECK" $(LOGS)/check_flow.log; exit 1; }
+	@grep -E "^CHECK" $(LOGS)/check_flow.log
+
+check-floorplan: $(LAYOUT_RESULTS)/place.def
+	@for stage in floorplan place; do \
+	    CHECK_STAGE=$$stage CHECK_DEF=$(LAYOUT_RESULTS)/$$stage.def $(OPEN_LAYOUT_TOOL) scripts/check_floorplan.tcl \
+	        > $(LOGS)/check_$$stage.log 2>&1; status=$$?; \
+	    grep -E "^(PASS|FAIL)" $(LOGS)/check_$$stage.log; \
+	    test $$status -eq 0 || exit 1; \
+	done
+
+eqcheck: $(SYNTH_OUT)
+	$(call equivalence_recipe,$(realpath build)/flow/eqcheck,$(SYNTH_OUT),$(SYNTH_STAGES),)

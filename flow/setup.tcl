@@ -1,0 +1,15 @@
+set platform $::env(PLATFORM_DIR)
+set top $::env(TOP)
+set results $::env(FLOW_RESULTS)
+file mkdir $results
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeregfile_64x64.lef
+read_lef $platform/lef/fakeregfile_32x46.lef
+foreach lib $::env(FLOW_LIBS) {
+    read_liberty $lib
+}
