@@ -13,7 +13,6 @@
     "rtl/cpf_file_loader.sv",
     "rtl/cpf_pair_scheduler.sv",
     "rtl/cpf_track_file.sv",
-    "rtl/cpf_mul_split.sv",
     "rtl/cpf_stage_delay.sv",
     "rtl/cpf_sincos.sv",
     "rtl/cpf_lane_circle.sv",

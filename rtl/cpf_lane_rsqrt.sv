@@ -1,12 +1,11 @@
 // Reciprocal square root of D2 by a seed table and three Newton steps, and the scaled separation.
 module cpf_lane_rsqrt (
-    input  logic [12:0]        stage_clk,  // stages 13 to 25
-    input  logic [54:0]        d2,         // stage 12
-    input  logic [4:0]         norm,       // q + 8
+    input  logic [8:0]         stage_clk,  // stages 8 to 16
+    input  logic [54:0]        d2,         // stage 7
     input  logic signed [25:0] dx,
     input  logic signed [27:0] dy,
-    output logic [16:0]        y,          // Q1.17, stage 25
-    output logic signed [17:0] dxs,        // stage 25
+    output logic [16:0]        y,          // Q1.17, stage 16
+    output logic signed [17:0] dxs,        // stage 16
     output logic signed [17:0] dys
 );
 
@@ -40,7 +39,19 @@ module cpf_lane_rsqrt (
     localparam logic [32*17-1:0] Y0_TABLE = y0_table();
     localparam logic [32*17-1:0] T1_TABLE = t1_table();
 
-    // STAGE 13: MANTISSA, SEED, SCALED SEPARATION
+    // STAGE 8: NORMALIZATION, SEED, SCALED SEPARATION
+    // norm = (bitlen(D2) - 1) / 2 = q + 8
+    logic [5:0] top_bit;
+    logic [4:0] norm;
+
+    always_comb begin
+        top_bit = '0;
+        for (int k = 1; k < 55; k++)
+            if (d2[k]) top_bit = 6'(k);
+    end
+
+    assign norm = top_bit[5:1];
+
     logic [70:0]        d2_wide;
     logic [17:0]        mantissa;
     logic [4:0]         seed_index;
@@ -53,144 +64,119 @@ module cpf_lane_rsqrt (
     assign dx_wide    = $signed({dx, 16'b0}) >>> norm;
     assign dy_wide    = $signed({dy, 16'b0}) >>> norm;
 
-    logic [16:0] y_13, y_14, y_15, y_16, y_17, y_18, y_19, y_20, y_21, y_22, y_23, y_24;
-    logic [16:0] t1_13;
+    logic [16:0] y_8, y_9, y_10, y_11, y_12, y_13, y_14, y_15;
+    logic [16:0] t1_8, t1_11, t1_14;
+    logic [17:0] md_8, md_9, md_10, md_11, md_12, md_13, md_14;
 
     always_ff @(posedge stage_clk[0]) begin
-        y_13  <= Y0_TABLE[seed_index*17 +: 17];
-        t1_13 <= T1_TABLE[seed_index*17 +: 17];
+        y_8  <= Y0_TABLE[seed_index*17 +: 17];
+        t1_8 <= T1_TABLE[seed_index*17 +: 17];
+        md_8 <= mantissa;
     end
 
-    logic [9:0][17:0]  md;          // md[k] at stage 13 + k
-    logic [12:0][35:0] separation;
+    logic [8:0][35:0] separation;
 
-    cpf_stage_delay #(.WIDTH(18), .DEPTH(10)) u_mantissa (
-        .stage_clk (stage_clk[9:0]),
-        .d         (mantissa),
-        .taps      (md)
-    );
-
-    cpf_stage_delay #(.WIDTH(36), .DEPTH(13)) u_separation (
+    cpf_stage_delay #(.WIDTH(36), .DEPTH(9)) u_separation (
         .stage_clk (stage_clk),
         .d         ({dx_wide[17:0], dy_wide[17:0]}),
         .taps      (separation)
     );
 
-    assign {dxs, dys} = separation[12];
+    assign {dxs, dys} = separation[8];
 
-    // NEWTON STEP 1 (t1 from the table)
+    // NEWTON STEP 1
     // h = 2^17 - t2 = (2^16 - 1 - md * t1) >> 16, kept to the bits its range needs
-    logic [29:0] t2_low_14;
-    logic [20:0] t2_high_14;
+    logic [29:0]        t2_product_9;
+    logic [29:0]        h_sum_9;
+    logic signed [13:0] h_9;
 
-    cpf_mul_split #(.A_WIDTH(18), .B_WIDTH(17), .SPLIT(9), .OUT_WIDTH(30)) u_t2_step1 (
-        .clk  (stage_clk[1]),
-        .a    (md[0]),
-        .b    (t1_13),
-        .low  (t2_low_14),
-        .high (t2_high_14)
-    );
+    assign t2_product_9 = md_8 * t1_8;
+    assign h_sum_9      = 30'h0000ffff - t2_product_9;
 
-    logic [29:0]        h_sum_15;
-    logic signed [13:0] h_15;
+    always_ff @(posedge stage_clk[1]) h_9 <= h_sum_9[29:16];
 
-    assign h_sum_15 = 30'h0000ffff - {t2_high_14, 9'b0} - t2_low_14;
+    logic signed [30:0] yh_10;
+    logic [35:0]        y_sum_10;
 
-    always_ff @(posedge stage_clk[2]) h_15 <= h_sum_15[29:16];
-
-    logic [31:0] yh_low_16;
-    logic [24:0] yh_high_16;
-
-    cpf_mul_split #(
-        .A_WIDTH(17), .B_WIDTH(14), .SPLIT(7), .A_SIGNED(1'b0), .B_SIGNED(1'b1), .OUT_WIDTH(32)
-    ) u_yh_step1 (
-        .clk  (stage_clk[3]),
-        .a    (y_15),
-        .b    (h_15),
-        .low  (yh_low_16),
-        .high (yh_high_16)
-    );
-
-    logic [35:0] y_sum_17;
-
-    assign y_sum_17 = {1'b0, y_16, 18'b0} + 36'($signed({yh_high_16, 7'b0})) + 36'($signed(yh_low_16));
+    assign yh_10    = $signed({1'b0, y_9}) * h_9;
+    assign y_sum_10 = {1'b0, y_9, 18'b0} + 36'(yh_10);
 
     // NEWTON STEP 2
-    logic [33:0] y_square_18;
-    logic [16:0] t1_18;
+    logic [33:0] y_square_11;
 
-    assign y_square_18 = y_17 * y_17;
+    assign y_square_11 = y_10 * y_10;
 
-    always_ff @(posedge stage_clk[5]) t1_18 <= y_square_18[33:17];
+    always_ff @(posedge stage_clk[3]) t1_11 <= y_square_11[33:17];
 
-    logic [25:0] t2_low_19;
-    logic [16:0] t2_high_19;
+    logic [25:0]       t2_product_12;
+    logic [25:0]       h_sum_12;
+    logic signed [9:0] h_12;
 
-    cpf_mul_split #(.A_WIDTH(18), .B_WIDTH(17), .SPLIT(9), .OUT_WIDTH(26)) u_t2_step2 (
-        .clk  (stage_clk[6]),
-        .a    (md[5]),
-        .b    (t1_18),
-        .low  (t2_low_19),
-        .high (t2_high_19)
-    );
+    assign t2_product_12 = md_11 * t1_11;
+    assign h_sum_12      = 26'h000ffff - t2_product_12;
 
-    logic [25:0]       h_sum_20;
-    logic signed [9:0] h_20;
+    always_ff @(posedge stage_clk[4]) h_12 <= h_sum_12[25:16];
 
-    assign h_sum_20 = 26'h000ffff - {t2_high_19, 9'b0} - t2_low_19;
+    logic signed [26:0] yh_13;
+    logic [35:0]        y_sum_13;
 
-    always_ff @(posedge stage_clk[7]) h_20 <= h_sum_20[25:16];
-
-    logic signed [26:0] yh_21;
-    logic [35:0]        y_sum_21;
-
-    assign yh_21    = $signed({1'b0, y_20}) * h_20;
-    assign y_sum_21 = {1'b0, y_20, 18'b0} + 36'(yh_21);
+    assign yh_13    = $signed({1'b0, y_12}) * h_12;
+    assign y_sum_13 = {1'b0, y_12, 18'b0} + 36'(yh_13);
 
     // NEWTON STEP 3
-    logic [33:0] y_square_22;
-    logic [16:0] t1_22;
+    logic [33:0] y_square_14;
 
-    assign y_square_22 = y_21 * y_21;
+    assign y_square_14 = y_13 * y_13;
 
-    always_ff @(posedge stage_clk[9]) t1_22 <= y_square_22[33:17];
+    always_ff @(posedge stage_clk[6]) t1_14 <= y_square_14[33:17];
 
-    logic [19:0] t2_low_23;
-    logic [10:0] t2_high_23;
+    logic [19:0]       t2_product_15;
+    logic [19:0]       h_sum_15;
+    logic signed [3:0] h_15;
 
-    cpf_mul_split #(.A_WIDTH(18), .B_WIDTH(17), .SPLIT(9), .OUT_WIDTH(20)) u_t2_step3 (
-        .clk  (stage_clk[10]),
-        .a    (md[9]),
-        .b    (t1_22),
-        .low  (t2_low_23),
-        .high (t2_high_23)
-    );
+    assign t2_product_15 = md_14 * t1_14;
+    assign h_sum_15      = 20'h0ffff - t2_product_15;
 
-    logic [19:0]       h_sum_24;
-    logic signed [3:0] h_24;
+    always_ff @(posedge stage_clk[7]) h_15 <= h_sum_15[19:16];
 
-    assign h_sum_24 = 20'h0ffff - {t2_high_23, 9'b0} - t2_low_23;
+    logic signed [20:0] yh_16;
+    logic [35:0]        y_sum_16;
 
-    always_ff @(posedge stage_clk[11]) h_24 <= h_sum_24[19:16];
+    assign yh_16    = $signed({1'b0, y_15}) * h_15;
+    assign y_sum_16 = {1'b0, y_15, 18'b0} + 36'(yh_16);
 
-    logic signed [20:0] yh_25;
-    logic [35:0]        y_sum_25;
+    // Y AND MANTISSA PER STAGE
+    always_ff @(posedge stage_clk[1]) begin
+        y_9  <= y_8;
+        md_9 <= md_8;
+    end
 
-    assign yh_25    = $signed({1'b0, y_24}) * h_24;
-    assign y_sum_25 = {1'b0, y_24, 18'b0} + 36'(yh_25);
+    always_ff @(posedge stage_clk[2]) begin
+        y_10  <= y_sum_10[34:18];
+        md_10 <= md_9;
+    end
 
-    // Y PER STAGE
-    always_ff @(posedge stage_clk[1])  y_14 <= y_13;
-    always_ff @(posedge stage_clk[2])  y_15 <= y_14;
-    always_ff @(posedge stage_clk[3])  y_16 <= y_15;
-    always_ff @(posedge stage_clk[4])  y_17 <= y_sum_17[34:18];
-    always_ff @(posedge stage_clk[5])  y_18 <= y_17;
-    always_ff @(posedge stage_clk[6])  y_19 <= y_18;
-    always_ff @(posedge stage_clk[7])  y_20 <= y_19;
-    always_ff @(posedge stage_clk[8])  y_21 <= y_sum_21[34:18];
-    always_ff @(posedge stage_clk[9])  y_22 <= y_21;
-    always_ff @(posedge stage_clk[10]) y_23 <= y_22;
-    always_ff @(posedge stage_clk[11]) y_24 <= y_23;
-    always_ff @(posedge stage_clk[12]) y    <= y_sum_25[34:18];
+    always_ff @(posedge stage_clk[3]) begin
+        y_11  <= y_10;
+        md_11 <= md_10;
+    end
+
+    always_ff @(posedge stage_clk[4]) begin
+        y_12  <= y_11;
+        md_12 <= md_11;
+    end
+
+    always_ff @(posedge stage_clk[5]) begin
+        y_13  <= y_sum_13[34:18];
+        md_13 <= md_12;
+    end
+
+    always_ff @(posedge stage_clk[6]) begin
+        y_14  <= y_13;
+        md_14 <= md_13;
+    end
+
+    always_ff @(posedge stage_clk[7]) y_15 <= y_14;
+    always_ff @(posedge stage_clk[8]) y    <= y_sum_16[34:18];
 
 endmodule

@@ -71,7 +71,7 @@ module cpf_pair_lane (
         if (k == 1) begin : g_first
             assign valid_in  = in_valid;
             assign marker_in = in_marker;
-        end else if (k == 12) begin : g_test
+        end else if (k == 8) begin : g_test
             assign valid_in  = g_valid[k-1].valid_q && pass;
             assign marker_in = g_valid[k-1].marker_q;
         end else begin : g_ride
@@ -114,17 +114,16 @@ module cpf_pair_lane (
     );
 
     // taps are numbered from stage 1
-    logic event_8, event_11;
+    logic event_5, event_7;
 
-    assign event_8  = carried[7][83];
-    assign event_11 = carried[10][83];
+    assign event_5 = carried[4][83];
+    assign event_7 = carried[6][83];
 
     assign {out_event, out_sector, out_pos_rank, out_neg_rank, out_z0_a, out_z0_b,
             out_tanl_a, out_tanl_b, out_phi_a, out_phi_b} = carried[LATENCY-1];
 
     // CIRCLES
     logic [14:0]        r1_a, r1_b;
-    logic [25:0]        radius_a, radius_b;
     logic [3:0]         shift_a, shift_b;
     logic               negative_a, negative_b;
     logic signed [24:0] r_sin_a, r_sin_b;
@@ -133,10 +132,9 @@ module cpf_pair_lane (
     logic signed [12:0] d_cos_a, d_cos_b;
 
     cpf_lane_circle u_circle_a (
-        .stage_clk (stage_clk[7:1]),
+        .stage_clk (stage_clk[4:1]),
         .track     (in_track_a),
         .r1        (r1_a),
-        .radius    (radius_a),
         .shift     (shift_a),
         .negative  (negative_a),
         .r_sin     (r_sin_a),
@@ -146,10 +144,9 @@ module cpf_pair_lane (
     );
 
     cpf_lane_circle u_circle_b (
-        .stage_clk (stage_clk[7:1]),
+        .stage_clk (stage_clk[4:1]),
         .track     (in_track_b),
         .r1        (r1_b),
-        .radius    (radius_b),
         .shift     (shift_b),
         .negative  (negative_b),
         .r_sin     (r_sin_b),
@@ -159,123 +156,108 @@ module cpf_pair_lane (
     );
 
     // TANGENCY
-    logic signed [24:0] xa_8;
-    logic signed [26:0] ya_8;
-    logic [54:0]        d2_12;
-    logic [4:0]         norm_12;
-    logic signed [25:0] dx_12;
-    logic signed [27:0] dy_12;
+    logic signed [24:0] xa_5;
+    logic signed [26:0] ya_5;
+    logic [54:0]        d2_7;
+    logic signed [25:0] dx_7;
+    logic signed [27:0] dy_7;
 
     cpf_lane_tangency u_tangency (
-        .stage_clk  (stage_clk[12:6]),
-        .radius_a   (radius_a),
-        .radius_b   (radius_b),
+        .stage_clk  (stage_clk[7:5]),
+        .r1_a       (r1_a),
+        .shift_a    (shift_a),
         .negative_a (negative_a),
         .r_sin_a    (r_sin_a),
         .r_cos_a    (r_cos_a),
         .d_sin_a    (d_sin_a),
         .d_cos_a    (d_cos_a),
+        .r1_b       (r1_b),
+        .shift_b    (shift_b),
         .negative_b (negative_b),
         .r_sin_b    (r_sin_b),
         .r_cos_b    (r_cos_b),
         .d_sin_b    (d_sin_b),
         .d_cos_b    (d_cos_b),
-        .tol        (event_8 ? tol_slot1 : tol_slot0),
-        .accept_all (event_11 ? accept_all_slot1 : accept_all_slot0),
-        .xa         (xa_8),
-        .ya         (ya_8),
+        .tol        (event_5 ? tol_slot1 : tol_slot0),
+        .accept_all (event_7 ? accept_all_slot1 : accept_all_slot0),
+        .xa         (xa_5),
+        .ya         (ya_5),
         .pass       (pass),
-        .d2         (d2_12),
-        .norm       (norm_12),
-        .dx         (dx_12),
-        .dy         (dy_12)
+        .d2         (d2_7),
+        .dx         (dx_7),
+        .dy         (dy_7)
     );
 
     // RECIPROCAL SQUARE ROOT
-    logic [16:0]        y_25;
-    logic signed [17:0] dxs_25, dys_25;
+    logic [16:0]        y_16;
+    logic signed [17:0] dxs_16, dys_16;
 
     cpf_lane_rsqrt u_rsqrt (
-        .stage_clk (stage_clk[25:13]),
-        .d2        (d2_12),
-        .norm      (norm_12),
-        .dx        (dx_12),
-        .dy        (dy_12),
-        .y         (y_25),
-        .dxs       (dxs_25),
-        .dys       (dys_25)
+        .stage_clk (stage_clk[16:8]),
+        .d2        (d2_7),
+        .dx        (dx_7),
+        .dy        (dy_7),
+        .y         (y_16),
+        .dxs       (dxs_16),
+        .dys       (dys_16)
     );
 
     // RADII AND CENTRE OF A RIDING TO THE END
-    logic [21:0][29:0] r1_taps;
-    logic [22:0][3:0]  shift_a_taps;
-    logic [20:0][3:0]  shift_b_taps;
-    logic [21:0][51:0] centre_taps;
+    logic [12:0][37:0] radius_taps;
+    logic [12:0][51:0] centre_taps;
+    logic [3:0]        shift_a_18;
 
-    cpf_stage_delay #(.WIDTH(30), .DEPTH(22)) u_r1_ride (
-        .stage_clk (stage_clk[27:6]),
-        .d         ({r1_a, r1_b}),
-        .taps      (r1_taps)
+    cpf_stage_delay #(.WIDTH(38), .DEPTH(13)) u_radius_ride (
+        .stage_clk (stage_clk[17:5]),
+        .d         ({r1_a, shift_a, r1_b, shift_b}),
+        .taps      (radius_taps)
     );
 
-    cpf_stage_delay #(.WIDTH(4), .DEPTH(23)) u_shift_a_ride (
-        .stage_clk (stage_clk[29:7]),
-        .d         (shift_a),
-        .taps      (shift_a_taps)
-    );
-
-    cpf_stage_delay #(.WIDTH(4), .DEPTH(21)) u_shift_b_ride (
-        .stage_clk (stage_clk[27:7]),
-        .d         (shift_b),
-        .taps      (shift_b_taps)
-    );
-
-    cpf_stage_delay #(.WIDTH(52), .DEPTH(22)) u_centre_ride (
-        .stage_clk (stage_clk[30:9]),
-        .d         ({xa_8, ya_8}),
+    cpf_stage_delay #(.WIDTH(52), .DEPTH(13)) u_centre_ride (
+        .stage_clk (stage_clk[18:6]),
+        .d         ({xa_5, ya_5}),
         .taps      (centre_taps)
     );
 
-    logic [14:0]        r1_a_27, r1_b_27;
-    logic [3:0]         shift_a_27, shift_a_29, shift_b_27;
-    logic signed [24:0] xa_30;
-    logic signed [26:0] ya_30;
+    always_ff @(posedge stage_clk[18]) shift_a_18 <= radius_taps[12][22:19];
 
-    assign {r1_a_27, r1_b_27} = r1_taps[21];
-    assign shift_a_27         = shift_a_taps[20];
-    assign shift_a_29         = shift_a_taps[22];
-    assign shift_b_27         = shift_b_taps[20];
-    assign {xa_30, ya_30}     = centre_taps[21];
+    logic [14:0]        r1_a_17, r1_b_17;
+    logic [3:0]         shift_a_17, shift_b_17;
+    logic signed [24:0] xa_18;
+    logic signed [26:0] ya_18;
+
+    assign {r1_a_17, shift_a_17, r1_b_17, shift_b_17} = radius_taps[12];
+    assign {xa_18, ya_18} = centre_taps[12];
 
     // CONVERSION POINT AND MOMENTUM
     cpf_lane_point u_point (
-        .stage_clk (stage_clk[31:26]),
-        .y         (y_25),
-        .dxs       (dxs_25),
-        .dys       (dys_25),
-        .r1_a      (r1_a_27),
-        .shift_a   (shift_a_29),
-        .xa        (xa_30),
-        .ya        (ya_30),
+        .stage_clk (stage_clk[19:17]),
+        .y         (y_16),
+        .dxs       (dxs_16),
+        .dys       (dys_16),
+        .r1_a      (r1_a_17),
+        .shift_a   (shift_a_18),
+        .xa        (xa_18),
+        .ya        (ya_18),
         .xs        (out_xs),
         .ys        (out_ys),
         .wx        (out_wx),
         .wy        (out_wy)
     );
 
-    logic signed [11:0] tanl_a_29, tanl_b_29;
+    logic signed [11:0] tanl_a_18, tanl_b_18;
 
-    assign tanl_a_29 = carried[28][47:36];
-    assign tanl_b_29 = carried[28][35:24];
+    assign tanl_a_18 = carried[17][47:36];
+    assign tanl_b_18 = carried[17][35:24];
 
     cpf_lane_momentum u_momentum (
-        .stage_clk (stage_clk[31:28]),
-        .r1_a      (r1_a_27),
-        .shift_a   (shift_a_27),
-        .r1_b      (r1_b_27),
-        .shift_b   (shift_b_27),
-        .tanl_a    (tanl_a_29),
-        .tanl_b    (tanl_b_29),
+        .stage_clk (stage_clk[19:18]),
+        .r1_a      (r1_a_17),
+        .shift_a   (shift_a_17),
+        .r1_b      (r1_b_17),
+        .shift_b   (shift_b_17),
+        .tanl_a    (tanl_a_18),
+        .tanl_b    (tanl_b_18),
         .pt        (out_pt),
         .pz        (out_pz)
     );

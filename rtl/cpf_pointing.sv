@@ -37,11 +37,6 @@ module cpf_pointing (
 
     localparam int LATENCY = cpf_pkg::POINT_LATENCY;
 
-    // The unit never stalls, so its stages run on the free clock.
-    logic [LATENCY-1:0] stage_clk;
-
-    assign stage_clk = {LATENCY{clk}};
-
     // VALID AND TRAILER
     logic [LATENCY-1:1] valid_q, trailer_q;
 
@@ -60,7 +55,11 @@ module cpf_pointing (
     end
 
     // CARRIED FIELDS
+    // The unit never stalls, so its stages run on the free clock.
+    logic [LATENCY-1:0]       stage_clk;
     logic [LATENCY-1:0][11:0] labels;   // event, sector, ranks
+
+    assign stage_clk = {LATENCY{clk}};
 
     cpf_stage_delay #(.WIDTH(12), .DEPTH(LATENCY)) u_labels (
         .stage_clk (stage_clk),
@@ -68,41 +67,35 @@ module cpf_pointing (
         .taps      (labels)
     );
 
-    logic event_2, event_8, event_11;
+    logic event_1, event_4, event_6;
 
-    assign event_2   = labels[1][11];
-    assign event_8   = labels[7][11];
-    assign event_11  = labels[10][11];
+    assign event_1   = labels[0][11];
+    assign event_4   = labels[3][11];
+    assign event_6   = labels[5][11];
     assign out_event = labels[LATENCY-1][11];
 
-    logic [3:0][35:0] position;         // xs, ys
-    logic [7:0][16:0] pt_ride;
-    logic [6:0][23:0] z0_ride;
-    logic [4:0][23:0] tanl_ride;
+    // pt is below 2^16 because each of its two terms is below 2^15, so its top bit is not carried.
+    logic [5:0][15:0] pt_ride;
+    logic [2:0][35:0] position;         // xs, ys
+    logic [3:0][47:0] track_ride;       // z0 and tanl of both tracks
     logic [1:0][17:0] pz_ride;
 
-    cpf_stage_delay #(.WIDTH(36), .DEPTH(4)) u_position (
-        .stage_clk (stage_clk[3:0]),
+    cpf_stage_delay #(.WIDTH(16), .DEPTH(6)) u_pt (
+        .stage_clk (stage_clk[5:0]),
+        .d         (in_pt[15:0]),
+        .taps      (pt_ride)
+    );
+
+    cpf_stage_delay #(.WIDTH(36), .DEPTH(3)) u_position (
+        .stage_clk (stage_clk[2:0]),
         .d         ({in_xs, in_ys}),
         .taps      (position)
     );
 
-    cpf_stage_delay #(.WIDTH(17), .DEPTH(8)) u_pt (
-        .stage_clk (stage_clk[7:0]),
-        .d         (in_pt),
-        .taps      (pt_ride)
-    );
-
-    cpf_stage_delay #(.WIDTH(24), .DEPTH(7)) u_z0 (
-        .stage_clk (stage_clk[6:0]),
-        .d         ({in_z0_a, in_z0_b}),
-        .taps      (z0_ride)
-    );
-
-    cpf_stage_delay #(.WIDTH(24), .DEPTH(5)) u_tanl (
-        .stage_clk (stage_clk[4:0]),
-        .d         ({in_tanl_a, in_tanl_b}),
-        .taps      (tanl_ride)
+    cpf_stage_delay #(.WIDTH(48), .DEPTH(4)) u_track (
+        .stage_clk (stage_clk[3:0]),
+        .d         ({in_z0_a, in_z0_b, in_tanl_a, in_tanl_b}),
+        .taps      (track_ride)
     );
 
     cpf_stage_delay #(.WIDTH(18), .DEPTH(2)) u_pz (
@@ -121,10 +114,10 @@ module cpf_pointing (
         return value[17] ? 9'(-rounded) : rounded;
     endfunction
 
-    logic [10:0][17:0] conv_ride;       // xconv, yconv
+    logic [5:0][17:0] conv_ride;        // xconv, yconv
 
-    cpf_stage_delay #(.WIDTH(18), .DEPTH(11)) u_conv (
-        .stage_clk (stage_clk[10:0]),
+    cpf_stage_delay #(.WIDTH(18), .DEPTH(6)) u_conv (
+        .stage_clk (stage_clk[5:0]),
         .d         ({round9(in_xs), round9(in_ys)}),
         .taps      (conv_ride)
     );
@@ -147,19 +140,30 @@ module cpf_pointing (
         .cos_defect (cos_defect_b_3)
     );
 
-    // STAGE 1 AND 2: BEAMLINE PATH AND MISS DISTANCE
-    logic [35:0] xwx_low, ywy_low, xwy_low, ywx_low;
-    logic [26:0] xwx_high, ywy_high, xwy_high, ywx_high;
+    // STAGE 1: BEAMLINE PATH AND MISS DISTANCE, SPLIT AT BIT 9 OF THE DIRECTION
+    logic signed [8:0]  wx_high, wy_high;
+    logic signed [9:0]  wx_low, wy_low;
+    logic signed [27:0] beam_low, beam_high, miss_low, miss_high;
 
-    cpf_mul_split #(.A_WIDTH(18), .B_WIDTH(18), .SPLIT(9), .A_SIGNED(1'b1), .B_SIGNED(1'b1), .OUT_WIDTH(36))
-        u_xwx (.clk(clk), .a(in_xs), .b(in_wx), .low(xwx_low), .high(xwx_high));
-    cpf_mul_split #(.A_WIDTH(18), .B_WIDTH(18), .SPLIT(9), .A_SIGNED(1'b1), .B_SIGNED(1'b1), .OUT_WIDTH(36))
-        u_ywy (.clk(clk), .a(in_ys), .b(in_wy), .low(ywy_low), .high(ywy_high));
-    cpf_mul_split #(.A_WIDTH(18), .B_WIDTH(18), .SPLIT(9), .A_SIGNED(1'b1), .B_SIGNED(1'b1), .OUT_WIDTH(36))
-        u_xwy (.clk(clk), .a(in_xs), .b(in_wy), .low(xwy_low), .high(xwy_high));
-    cpf_mul_split #(.A_WIDTH(18), .B_WIDTH(18), .SPLIT(9), .A_SIGNED(1'b1), .B_SIGNED(1'b1), .OUT_WIDTH(36))
-        u_ywx (.clk(clk), .a(in_ys), .b(in_wx), .low(ywx_low), .high(ywx_high));
+    assign wx_high   = in_wx[17:9];
+    assign wy_high   = in_wy[17:9];
+    assign wx_low    = {1'b0, in_wx[8:0]};
+    assign wy_low    = {1'b0, in_wy[8:0]};
+    assign beam_low  = in_xs * wx_low + in_ys * wy_low;
+    assign beam_high = in_xs * wx_high + in_ys * wy_high;
+    assign miss_low  = in_xs * wy_low - in_ys * wx_low;
+    assign miss_high = in_xs * wy_high - in_ys * wx_high;
 
+    logic signed [27:0] beam_low_1, beam_high_1, miss_low_1, miss_high_1;
+
+    always_ff @(posedge clk) begin
+        beam_low_1  <= beam_low;
+        beam_high_1 <= beam_high;
+        miss_low_1  <= miss_low;
+        miss_high_1 <= miss_high;
+    end
+
+    // STAGE 2: PATH BACK TO THE BEAMLINE AND MISS CUT
     function automatic logic signed [17:0] saturate18(input logic signed [20:0] value);
         if (value > 21'sd131071) return 18'sd131071;
         if (value < -21'sd131072) return -18'sd131072;
@@ -167,155 +171,148 @@ module cpf_pointing (
     endfunction
 
     logic signed [36:0] beam_sum, miss_sum;
+    logic signed [20:0] miss;
+    logic [15:0]        miss_max;
     logic signed [17:0] beam_2;
-    logic signed [20:0] miss_2;
+    logic               miss_over_2;
 
-    assign beam_sum = 37'($signed({xwx_high, 9'b0})) + 37'($signed(xwx_low))
-                    + 37'($signed({ywy_high, 9'b0})) + 37'($signed(ywy_low));
-    assign miss_sum = 37'($signed({xwy_high, 9'b0})) + 37'($signed(xwy_low))
-                    - 37'($signed({ywx_high, 9'b0})) - 37'($signed(ywx_low));
+    assign beam_sum = (37'(beam_high_1) <<< 9) + 37'(beam_low_1);
+    assign miss_sum = (37'(miss_high_1) <<< 9) + 37'(miss_low_1);
+    assign miss     = miss_sum[36:16];
+    assign miss_max = event_1 ? miss_max_slot1 : miss_max_slot0;
 
     always_ff @(posedge clk) begin
-        beam_2 <= saturate18(beam_sum[36:16]);
-        miss_2 <= miss_sum[36:16];
+        beam_2      <= saturate18(beam_sum[36:16]);
+        miss_over_2 <= (miss > $signed({5'b0, miss_max})) || (miss < -$signed({5'b0, miss_max}));
     end
 
-    // STAGE 3: Q PRODUCT AND MISS CUT
-    logic [35:0] q_low_3;
-    logic [26:0] q_high_3;
+    logic [3:0] miss_over_ride;
 
-    cpf_mul_split #(.A_WIDTH(18), .B_WIDTH(18), .SPLIT(9), .A_SIGNED(1'b1), .B_SIGNED(1'b1), .OUT_WIDTH(36))
-        u_q (.clk(clk), .a(pz_ride[1]), .b(beam_2), .low(q_low_3), .high(q_high_3));
-
-    logic [15:0] miss_max;
-    logic        miss_over;
-
-    assign miss_max  = event_2 ? miss_max_slot1 : miss_max_slot0;
-    assign miss_over = (miss_2 > $signed({5'b0, miss_max})) || (miss_2 < -$signed({5'b0, miss_max}));
-
-    logic [8:0] miss_over_ride;
-
-    cpf_stage_delay #(.WIDTH(1), .DEPTH(9)) u_miss_over (
-        .stage_clk (stage_clk[10:2]),
-        .d         (miss_over),
+    cpf_stage_delay #(.WIDTH(1), .DEPTH(4)) u_miss_over (
+        .stage_clk (stage_clk[5:2]),
+        .d         (miss_over_2),
         .taps      (miss_over_ride)
     );
 
-    // STAGE 4: Q AND PATH PRODUCTS
-    logic signed [35:0] q_4;
-    logic [5:0][35:0]   q_ride;
+    // STAGE 3: Q PRODUCT
+    logic signed [35:0] q_3, q_4;
 
-    always_ff @(posedge clk) q_4 <= {q_high_3, 9'b0} + q_low_3;
+    always_ff @(posedge clk) begin
+        q_3 <= $signed(pz_ride[1]) * beam_2;
+        q_4 <= q_3;
+    end
 
-    cpf_stage_delay #(.WIDTH(36), .DEPTH(6)) u_q_ride (
-        .stage_clk (stage_clk[9:4]),
-        .d         (q_4),
-        .taps      (q_ride)
-    );
-
+    // STAGE 4: PATH LENGTHS TO THE CONVERSION POINT
+    // xs cosq = (xs << 15) - xs (32768 - cosq)
     logic signed [17:0] xs_3, ys_3;
+    logic signed [27:0] xc_a, xc_b;
+    logic signed [31:0] ys_a, ys_b;
+    logic signed [33:0] path_a_sum, path_b_sum;
+    logic signed [17:0] path_a_4, path_b_4;
 
     assign {xs_3, ys_3} = position[2];
-
-    logic signed [27:0] xc_a_4, xc_b_4;
-    logic [31:0]        ys_a_low_4, ys_b_low_4;
-    logic [24:0]        ys_a_high_4, ys_b_high_4;
-
-    always_ff @(posedge clk) begin
-        xc_a_4 <= xs_3 * $signed({1'b0, cos_defect_a_3});
-        xc_b_4 <= xs_3 * $signed({1'b0, cos_defect_b_3});
-    end
-
-    cpf_mul_split #(.A_WIDTH(18), .B_WIDTH(14), .SPLIT(7), .A_SIGNED(1'b1), .B_SIGNED(1'b1), .OUT_WIDTH(32))
-        u_ys_a (.clk(clk), .a(ys_3), .b(sinq_a_3), .low(ys_a_low_4), .high(ys_a_high_4));
-    cpf_mul_split #(.A_WIDTH(18), .B_WIDTH(14), .SPLIT(7), .A_SIGNED(1'b1), .B_SIGNED(1'b1), .OUT_WIDTH(32))
-        u_ys_b (.clk(clk), .a(ys_3), .b(sinq_b_3), .low(ys_b_low_4), .high(ys_b_high_4));
-
-    // STAGE 5: PATH LENGTHS TO THE CONVERSION POINT
-    // xs cosq = (xs << 15) - xs (32768 - cosq)
-    logic signed [17:0] xs_4;
-    logic [33:0]        path_a_sum, path_b_sum;
-    logic signed [17:0] path_a_5, path_b_5;
-
-    assign xs_4       = position[3][35:18];
-    assign path_a_sum = 34'($signed({xs_4, 15'b0})) - 34'(xc_a_4) + 34'($signed({ys_a_high_4, 7'b0})) + 34'($signed(ys_a_low_4));
-    assign path_b_sum = 34'($signed({xs_4, 15'b0})) - 34'(xc_b_4) + 34'($signed({ys_b_high_4, 7'b0})) + 34'($signed(ys_b_low_4));
+    assign xc_a         = xs_3 * $signed({1'b0, cos_defect_a_3});
+    assign xc_b         = xs_3 * $signed({1'b0, cos_defect_b_3});
+    assign ys_a         = ys_3 * sinq_a_3;
+    assign ys_b         = ys_3 * sinq_b_3;
+    assign path_a_sum   = (34'(xs_3) <<< 15) - 34'(xc_a) + 34'(ys_a);
+    assign path_b_sum   = (34'(xs_3) <<< 15) - 34'(xc_b) + 34'(ys_b);
 
     always_ff @(posedge clk) begin
-        path_a_5 <= saturate18(21'($signed(path_a_sum[33:15])));
-        path_b_5 <= saturate18(21'($signed(path_b_sum[33:15])));
+        path_a_4 <= saturate18(21'($signed(path_a_sum[33:15])));
+        path_b_4 <= saturate18(21'($signed(path_b_sum[33:15])));
     end
 
-    // STAGE 6 AND 7: Z AT THE CONVERSION POINT
-    logic [29:0] za_low_6, zb_low_6;
-    logic [23:0] za_high_6, zb_high_6;
+    // STAGE 5: TWICE THE CONVERSION Z
+    logic signed [11:0] z0_a_4, z0_b_4, tanl_a_4, tanl_b_4;
+    logic signed [29:0] za_product, zb_product;
+    logic signed [15:0] zsum_5;
 
-    cpf_mul_split #(.A_WIDTH(18), .B_WIDTH(12), .SPLIT(6), .A_SIGNED(1'b1), .B_SIGNED(1'b1), .OUT_WIDTH(30))
-        u_za (.clk(clk), .a(path_a_5), .b(tanl_ride[4][23:12]), .low(za_low_6), .high(za_high_6));
-    cpf_mul_split #(.A_WIDTH(18), .B_WIDTH(12), .SPLIT(6), .A_SIGNED(1'b1), .B_SIGNED(1'b1), .OUT_WIDTH(30))
-        u_zb (.clk(clk), .a(path_b_5), .b(tanl_ride[4][11:0]), .low(zb_low_6), .high(zb_high_6));
+    assign {z0_a_4, z0_b_4, tanl_a_4, tanl_b_4} = track_ride[3];
+    assign za_product = tanl_a_4 * path_a_4;
+    assign zb_product = tanl_b_4 * path_b_4;
 
-    logic [29:0]        za_sum, zb_sum;
-    logic signed [14:0] za_7, zb_7;
+    always_ff @(posedge clk)
+        zsum_5 <= 16'(z0_a_4) + 16'(z0_b_4) + 16'($signed(za_product[29:15])) + 16'($signed(zb_product[29:15]));
 
-    assign za_sum = {za_high_6, 6'b0} + za_low_6;
-    assign zb_sum = {zb_high_6, 6'b0} + zb_low_6;
+    // STAGE 5: OFFSETS OF THE VERTEX WINDOW
+    // With E = 16 zsum pt - 32 v pt - Q and W = 32 zwin pt, a hit is 16 zsum pt - Q - W <= 32 v pt <= 16 zsum pt - Q + W.
+    logic [11:0]        z_window;
+    logic [27:0]        window_product;
+    logic signed [39:0] lower_offset_5, upper_offset_5;
+
+    assign z_window       = event_4 ? z_window_slot1 : z_window_slot0;
+    assign window_product = z_window * pt_ride[3];
 
     always_ff @(posedge clk) begin
-        za_7 <= za_sum[29:15];
-        zb_7 <= zb_sum[29:15];
+        lower_offset_5 <= 40'(q_4) + $signed({7'b0, window_product, 5'b0}) - 40'sd31;
+        upper_offset_5 <= 40'(q_4) - $signed({7'b0, window_product, 5'b0});
     end
 
-    // STAGE 8: TWICE THE CONVERSION Z
-    logic signed [15:0] zsum_8;
-    logic signed [11:0] z0_a_7, z0_b_7;
+    // STAGE 6: BOUNDS ON V PT
+    // The bounds are ceil(lower / 32) and floor(upper / 32), clamped to 29 bits, which holds every v pt with room.
+    function automatic logic signed [28:0] clamp29(input logic signed [34:0] value);
+        if (value > 35'sd268435455) return 29'sd268435455;
+        if (value < -35'sd268435456) return -29'sd268435456;
+        return value[28:0];
+    endfunction
 
-    assign {z0_a_7, z0_b_7} = z0_ride[6];
+    logic signed [32:0] zp_product;
+    logic signed [39:0] lower_sum, upper_sum;
+    logic signed [28:0] lower_6, upper_6;
 
-    always_ff @(posedge clk) zsum_8 <= 16'(z0_a_7) + 16'(z0_b_7) + 16'(za_7) + 16'(zb_7);
+    assign zp_product = zsum_5 * $signed({1'b0, pt_ride[4]});
+    assign lower_sum  = (40'(zp_product) <<< 4) - lower_offset_5;
+    assign upper_sum  = (40'(zp_product) <<< 4) - upper_offset_5;
 
-    // STAGE 9: ZCONV
-    logic [11:0] zconv_9, zconv_10, zconv_11;
+    always_ff @(posedge clk) begin
+        lower_6 <= clamp29(lower_sum[39:5]);
+        upper_6 <= clamp29(upper_sum[39:5]);
+    end
+
+    // STAGE 6: ZCONV
+    logic [11:0] zconv_6;
     logic [15:0] zsum_magnitude;
     logic [15:0] zsum_rounded;
 
-    assign zsum_magnitude = zsum_8[15] ? 16'(-zsum_8) : zsum_8;
+    assign zsum_magnitude = zsum_5[15] ? 16'(-zsum_5) : zsum_5;
     assign zsum_rounded   = (zsum_magnitude + 16'd1) >> 1;
 
     always_ff @(posedge clk) begin
-        if (!zsum_8[15] && zsum_rounded > 16'd2047) zconv_9 <= 12'd2047;
-        else if (zsum_8[15] && zsum_rounded > 16'd2048) zconv_9 <= 12'h800;
-        else zconv_9 <= zsum_8[15] ? 12'(-zsum_rounded) : zsum_rounded[11:0];
-        zconv_10 <= zconv_9;
-        zconv_11 <= zconv_10;
+        if (!zsum_5[15] && zsum_rounded > 16'd2047) zconv_6 <= 12'd2047;
+        else if (zsum_5[15] && zsum_rounded > 16'd2048) zconv_6 <= 12'h800;
+        else zconv_6 <= zsum_5[15] ? 12'(-zsum_rounded) : zsum_rounded[11:0];
     end
 
-    // STAGE 9 TO 12: VERTEX MATCH
+    // STAGE 7: VERTEX MATCH
     logic       hit;
     logic [2:0] vertex;
 
     cpf_point_match u_match (
-        .clk       (clk),
-        .pt        (pt_ride[7]),
-        .zsum      (zsum_8),
-        .vtx_z     (event_8 ? vtx_z_slot1 : vtx_z_slot0),
-        .z_window  (event_8 ? z_window_slot1 : z_window_slot0),
-        .q_term    (q_ride[5]),
-        .vtx_count (event_11 ? vtx_count_slot1 : vtx_count_slot0),
+        .pt        (pt_ride[5]),
+        .vtx_z     (event_6 ? vtx_z_slot1 : vtx_z_slot0),
+        .vtx_count (event_6 ? vtx_count_slot1 : vtx_count_slot0),
+        .lower     (lower_6),
+        .upper     (upper_6),
         .hit       (hit),
         .vertex    (vertex)
     );
 
-    // STAGE 12: CANDIDATE WORD
-    logic [11:0] labels_11;
+    // STAGE 7: CANDIDATE WORD
+    // The top bit of a candidate word is always zero, and a trailer clears the whole word.
+    logic [11:0] labels_6;
     logic        nonpoint;
 
-    assign labels_11 = labels[10];
-    assign nonpoint  = !hit || miss_over_ride[8];
+    assign labels_6 = labels[5];
+    assign nonpoint = !hit || miss_over_ride[3];
+
+    logic [44:0] word;
 
     always_ff @(posedge clk) begin
-        if (trailer_q[LATENCY-1]) out_word <= '0;
-        else out_word <= {1'b0, nonpoint, hit ? vertex : 3'd0, labels_11[10:0], zconv_11, conv_ride[10]};
+        if (trailer_q[LATENCY-1]) word <= '0;
+        else word <= {nonpoint, hit ? vertex : 3'd0, labels_6[10:0], zconv_6, conv_ride[5]};
     end
+
+    assign out_word = {1'b0, word};
 
 endmodule

@@ -13,7 +13,7 @@ python3 "$ROOT/tests/unit/gen_vectors.py" --model "$MODEL" --seed "$SEED" --out 
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
     --top-module cpf_arith_tb --Mdir "$OUT/obj" -o cpf_arith_tb \
     "$ROOT/rtl/cpf_pkg.sv" "$ROOT/tests/unit/icg_model.sv" \
-    "$ROOT"/rtl/cpf_mul_split.sv "$ROOT"/rtl/cpf_stage_delay.sv "$ROOT"/rtl/cpf_clock_gate.sv \
+    "$ROOT"/rtl/cpf_stage_delay.sv "$ROOT"/rtl/cpf_clock_gate.sv \
     "$ROOT"/rtl/cpf_sincos.sv "$ROOT"/rtl/cpf_lane_*.sv "$ROOT"/rtl/cpf_pair_lane.sv \
     "$ROOT"/rtl/cpf_point_match.sv "$ROOT"/rtl/cpf_pointing.sv \
     "$ROOT/tests/unit/cpf_arith_tb.sv" > "$OUT/build.log"
