@@ -65,7 +65,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=basic"
+      "+test=basic",
+      "+test=workload",
+      "+test=clustered",
+      "+test=allpass",
+      "+test=allpass_stall +seed=3",
+      "+test=drops +seed=5",
+      "+test=cuts",
+      "+test=regs",
+      "+test=core_reset +seed=7",
+      "+test=cfg_reset +seed=11",
+      "+test=min_resets +seed=13",
+      "+test=min_resets +seed=29"
     ]
   },
   "spec": "doc/plan.rst",
