@@ -362,8 +362,8 @@ after the event's last input, and the last pair about 209 cycles after it.
 The end marker, the lane input registers, the merge and the output
 registers add 4 cycles, and the lanes and the pointing unit add their
 latencies. An event without candidates therefore completes
-``213 + LANE_LATENCY + POINT_LATENCY`` cycles after its last input, 256 at
-the present latencies of 31 and 12, inside the 300-cycle bound. The bench measures the
+``213 + LANE_LATENCY + POINT_LATENCY`` cycles after its last input, 239 at
+the present latencies of 19 and 7, inside the 300-cycle bound. The bench measures the
 figure ``event_cycles`` from the acceptance of the later of the event's
 ``trk_eoe`` and ``vtx_last`` words to the acceptance of its trailer.
 
@@ -371,10 +371,12 @@ The output carries one word a cycle. Candidates that appear late in the
 event are bound by the port: with ``N`` conversions among the last-issued
 pairs, the event takes about ``N / 2`` cycles more at two lanes, because the
 lanes deliver two a cycle and the port takes one. With all 64 pairs of the
-last sector passing (the worst placement) the event takes 31 cycles more,
-287 at the present latencies, so the 300-cycle bound covers that case while
-``LANE_LATENCY + POINT_LATENCY`` is at most 56. A count of about 200 spread
-evenly over the event's pairs adds about 15 cycles. Events with more
+last sector passing (the worst placement) the event takes about 32 cycles
+more, 271 at the present latencies. The 300-cycle bound therefore covers
+about 120 candidates placed in the last-issued pairs, and the bench's
+clustered run (up to 72 candidates there) measures 273 cycles. Candidates
+spread evenly over the event's pairs cost much less, because the port keeps
+up with them until the last sector. Events with more
 candidates are checked for no loss and for the 450-cycle cadence instead.
 
 Clocks and resets
@@ -392,8 +394,17 @@ Clocks and resets
 Sizes
 -----
 
-The cell count, ``LANES`` and the outline follow from the trial synthesis and
-are recorded in ``runs/``. The outline is a 1.5:1 bounding box whose
-north-east quarter belongs to the vertex finder, sized at 54% utilization
-over the L with every flop counted at the scan flop's area (SDFHx1,
-0.3645 um2). The floorplan and its derivation are in the floorplan notes.
+``LANES`` is 2. The trial synthesis (``runs/``) gives about 87,600 cells with
+16,200 registers at two lanes, of which each lane takes about 28,000 and the
+pointing unit about 14,300. Two lanes therefore already exceed the 51,000
+cells first planned for the whole block, as the lane's multiply list had
+predicted, so ``LANES`` stays at its minimum and the planned size is
+corrected to about 88,000 synthesized and 95,000 placed cells, inside the
+specification's ceiling of 102,000. About a quarter of the cells are
+inverters, because the only flops with a scan twin have a QN output and
+synthesis keeps every register's polarity for the equivalence checks.
+
+The outline is a 1.5:1 bounding box whose north-east quarter belongs to the
+vertex finder, sized at 54% utilization over the L with every flop counted
+at the scan flop's area (SDFHx1, 0.3645 um2). The floorplan and its
+derivation are in the floorplan notes.
