@@ -1,0 +1,135 @@
+Verification
+============
+
+Tenorite-CPF is judged by the sign-off command, which runs the testbench on
+the RTL and on both netlists, measures coverage and mutants, proves
+equivalence, times every mode at both corners and checks the layout and the
+decks. A few short checks of our own cover what it does not: the scan chains
+are traced and shifted in simulation, both resets are released from an
+unknown state, and the SLVT share is counted. Outline, utilization, pin sides,
+macro orientation, keep-outs and routing layers are held by the floorplan
+check (``make check``).
+
+``make own-checks`` runs our checks on one layout, prints one PASS or FAIL
+line with its figure for each, and fails when any of them fails. A check that
+can't run (a missing file, a crash, a time-out of 600 s or a missing verdict
+line) is a FAIL. The layout is chosen with these variables:
+
+==================  ===============================  ======================================
+Variable            Default                          Use
+==================  ===============================  ======================================
+``CHECKS_NETLIST``  ``build/flow/layout/place.v``    scan chains, scan shift, netlist reset
+``CHECKS_DEF``      ``build/flow/layout/place.def``  SLVT share
+``STITCH_LOG``      ``build/flow/logs/place.log``    stitched chain lengths and end flops
+``RESET_X_RTL``     the RTL that design.json lists   RTL reset
+==================  ===============================  ======================================
+
+Each check also has a target of its own (``check-scan-chains``,
+``check-scan-shift``, ``check-reset-x``, ``check-reset-x-netlist`` and
+``check-slvt``). Runs and logs go to ``build/checks``. On the placed design
+all five took 16 s together on two cores.
+
+==================  ======  ==============================================================
+Check               Result  Figure on the placed design
+==================  ======  ==============================================================
+scan_chains         PASS    lengths 2300 (chains 0 to 5), 2297, 87; 16,184 of 16,184 flops
+scan_shift          PASS    2,051 bits through 16,184 flops, none wrong
+reset_x_rtl         PASS    244 clk and 28 cfg_clk samples, no unknown output
+reset_x_netlist     PASS    the same on the placed netlist (and on the synthesized one)
+slvt_share          PASS    10.6% (9,483 of 89,601 standard cells)
+==================  ======  ==============================================================
+
+Scan chains
+-----------
+
+The stitch step prints the length and the first and last flop of each chain.
+``scripts/scan_chains.py`` traces every chain in the netlist from
+``scan_in[k]`` to ``scan_out[k]``, through the buffers and inverters that
+repair may add, and compares it with that log. It fails when a chain breaks,
+branches, loops or reaches another output, when its length or end flops
+differ from the stitched ones, when its links hold an odd number of
+inverters, and when a scan flop is on no chain or on two.
+
+The shift test (``tests/scan/scan_shift_tb.sv``) simulates the netlist in
+four states with ``test_mode`` and ``scan_en`` high, from an unknown start.
+Chains 0 to 6 are shifted on ``clk`` while ``cfg_clk`` is held, and then
+chain 7 on ``cfg_clk`` while ``clk`` is held. Each chain takes 256 random
+bits beyond its stitched length, and each bit must appear at ``scan_out[k]``
+after exactly that many shifts. Every SDFH flop has only a QN output, so a
+chain of odd length inverts its data and the expected bit is inverted. An
+output that changes while its clock is held also fails the test.
+
+The cell models are written by Yosys (``read_liberty``) from the SS Liberty
+of both Vts into ``build/checks/cells.v``. The clock gate has no function
+there and takes the testbench's model, and tap, fill and decap cells get
+empty models from ``tests/cells``. The simulator built and ran the placed
+netlist in about 12 s. A two-state Verilator build of the same netlist took
+13 minutes, most of it in the C++ compiler.
+
+Both parts were seen to fail on netlist copies:
+
+- Two neighbouring links of chain 3 swapped. The tracer reported chain 3 at
+  2299 flops against 2300, with an odd inversion and one flop on no chain.
+  The shift test got 140 of 256 bits wrong on chain 3.
+- The scan enable of one flop on chain 5 tied low. The tracer passed,
+  because the chain is whole, and the shift test got all 256 bits wrong
+  (unknown) on chain 5.
+
+The shift test runs without delays, so hold on shift paths is left to the
+timing of the shift mode. Capture (``scan_en`` low in test mode) and fault
+coverage are not checked. The expected lengths come from the stitch log, so a
+netlist from another run than the log fails.
+
+Reset from an unknown state
+---------------------------
+
+``tests/reset_x/reset_x_tb.sv`` starts with every register unknown and holds
+``rst_n`` low for 8 ``clk`` cycles and ``cfg_rst_n`` for 4 ``cfg_clk``
+cycles, the minimum lengths of Tenorite-CPF interface, section Resets. Both
+start at time zero. It then sends an empty event (one track word with
+``trk_sector`` = 7 and ``trk_eoe``, one vertex word with ``vtx_z`` = -2048
+and ``vtx_last``), reads ``ID``, and writes and reads ``SCRATCH``. From the
+release of each pin on, the testbench checks these outputs:
+
+- ``trk_ready``, ``vtx_ready`` and ``cand_valid`` are known in every ``clk``
+  cycle, and ``cand_data`` is known whenever ``cand_valid`` is high,
+- ``reg_ack`` is known in every ``cfg_clk`` cycle, and ``reg_rdata`` is known
+  whenever ``reg_ack`` is high for a read.
+
+The test also fails unless a candidate word and both reads have completed
+within 4,000 ``clk`` cycles. It runs on the RTL (``reset_x_rtl``) and on the
+netlist with the cell models above (``reset_x_netlist``). The synthesized
+netlist passed as well. With the check started at time zero, the placed
+netlist showed all three stream outputs unknown, as expected before the
+synchronizer has filled, so the netlist does start from X.
+
+It was seen to fail on a copy of the RTL in which ``cfg_rst_n`` no longer
+clears ``reg_ack`` in ``cpf_reg_port``. ``reg_ack`` was unknown from the
+first ``cfg_clk`` cycle after reset on (497 samples), and no read completed.
+
+The test releases both resets together from one start. Resets alone, in
+mid-traffic and from random states are covered by the testbench's reset
+runs. Only whether an output is known is checked here, not its value, and
+``scan_out`` is not watched. What counts as unknown follows the simulator's
+four-state rules, which can be optimistic on the RTL's ``if`` and ``case``
+and pessimistic on a netlist.
+
+SLVT share
+----------
+
+``scripts/check_vt_mix.tcl`` counts the standard cells in the DEF's
+COMPONENTS section and fails when more than the specification's 32% are
+SLVT (masters ending in ``_SL``). Tap, fill and decap cells and the macros
+are left out. It also fails when the number of components it reads differs
+from the number that the section declares.
+
+It was seen to fail with the cap lowered to 10% (10.6%, FAIL) and on a DEF
+copy in which every ``INVx1`` and ``FAx1`` was made SLVT (40.8%). The share
+is one of cells, not of area or leakage.
+
+Port register skew
+------------------
+
+We have no script for the clock skew at the registers on port paths. The
+sign-off command's ``clocks`` check judges it at every corner, against 5% of
+the period or 30 ps of the mean arrival on ASAP7.

@@ -1,0 +1,81 @@
+ifndef TOOLS_INCLUDED
+include tools/tools.mk
+endif
+include tools/checks.mk
+
+CHECKS_DIR := build/checks
+CHECKS_NETLIST ?= $(LAYOUT_RESULTS)/place.v
+CHECKS_DEF ?= $(LAYOUT_RESULTS)/place.def
+STITCH_LOG ?= $(LOGS)/place.log
+RESET_X_RTL ?= $(RTL_FILES)
+SLVT_CAP_PCT := 32
+CHECK_TIMEOUT := 600
+
+# CELL MODELS
+# Functional models from the SS Liberty of both Vts. The clock gate has no function there and takes the bench's model.
+MODEL_LIBS := $(LVT_LIBS) $(SLVT_LIBS) $(NLDM)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+CELL_MODELS := $(CHECKS_DIR)/cells.v tb/models/icg_asap7.sv tests/cells/physical_cells.v \
+    sim/fakeregfile_64x64.v sim/fakeregfile_32x46.v
+
+$(CHECKS_DIR)/cells.v: $(MODEL_LIBS)
+	@mkdir -p $(@D)
+	$(PINNED) yosys -q -l $(CHECKS_DIR)/cells.log -p "read_liberty -ignore_miss_func $(MODEL_LIBS); write_verilog -noattr $@"
+
+# VERDICT
+# A check passes only on a zero exit with its PASS line. A crash, a time-out or a missing line is a FAIL.
+define verdict
+	status=$$?; line=$$(grep -E '^(PASS|FAIL) $(1):' $(2) | tail -n 1); \
+	if [ $$status -eq 0 ] && [ "$${line%% *}" = PASS ]; then echo "$$line"; \
+	elif [ "$${line%% *}" = FAIL ]; then echo "$$line"; exit 1; \
+	elif [ $$status -eq 124 ]; then echo "FAIL $(1): timed out after $(CHECK_TIMEOUT) s (see $(2))"; exit 1; \
+	else echo "FAIL $(1): exit $$status without a verdict (see $(2))"; exit 1; fi
+endef
+
+.PHONY: own-checks check-scan-chains check-scan-shift check-reset-x check-reset-x-netlist check-slvt
+
+own-checks:
+	@status=0; \
+	for check in scan-chains scan-shift reset-x reset-x-netlist slvt; do \
+	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -s check-$$check || status=1; \
+	done; \
+	exit $$status
+
+# SCAN
+SCAN_DIR := $(CHECKS_DIR)/scan
+
+check-scan-chains:
+	@mkdir -p $(SCAN_DIR)
+	@$(PINNED) python3 scripts/scan_chains.py $(CHECKS_NETLIST) --stitch-log $(STITCH_LOG) --list $(SCAN_DIR)/chains.txt \
+	    --header $(SCAN_DIR)/chains.svh > $(SCAN_DIR)/chains.log 2>&1; $(call verdict,scan_chains,$(SCAN_DIR)/chains.log)
+
+# The lengths that the testbench expects are the stitched ones, which the tracer writes before it reads the netlist.
+check-scan-shift: $(CHECKS_DIR)/cells.v
+	@mkdir -p $(SCAN_DIR)
+	@rm -f $(SCAN_DIR)/chains.svh
+	@$(PINNED) python3 scripts/scan_chains.py $(CHECKS_NETLIST) --stitch-log $(STITCH_LOG) \
+	    --header $(SCAN_DIR)/chains.svh > /dev/null 2>&1 || true
+	@printf '%s\n' $(CELL_MODELS) $(CHECKS_NETLIST) tests/scan/scan_shift_tb.sv > $(SCAN_DIR)/files.f
+	@timeout $(CHECK_TIMEOUT) $(call check_simulation,scan_shift_tb,$(SCAN_DIR),-I$(SCAN_DIR)); \
+	    $(call verdict,scan_shift,$(SCAN_DIR)/run.log)
+
+# RESET
+RESET_X_DIR := $(CHECKS_DIR)/reset_x
+
+check-reset-x:
+	@mkdir -p $(RESET_X_DIR)/rtl
+	@printf '%s\n' $(RESET_X_RTL) sim/fakeregfile_64x64.v sim/fakeregfile_32x46.v tb/models/icg_asap7.sv \
+	    tests/reset_x/reset_x_tb.sv > $(RESET_X_DIR)/rtl/files.f
+	@timeout $(CHECK_TIMEOUT) $(call check_simulation,reset_x_tb,$(RESET_X_DIR)/rtl,+name=reset_x_rtl); \
+	    $(call verdict,reset_x_rtl,$(RESET_X_DIR)/rtl/run.log)
+
+check-reset-x-netlist: $(CHECKS_DIR)/cells.v
+	@mkdir -p $(RESET_X_DIR)/netlist
+	@printf '%s\n' $(CELL_MODELS) $(CHECKS_NETLIST) tests/reset_x/reset_x_tb.sv > $(RESET_X_DIR)/netlist/files.f
+	@timeout $(CHECK_TIMEOUT) $(call check_simulation,reset_x_tb,$(RESET_X_DIR)/netlist,+name=reset_x_netlist); \
+	    $(call verdict,reset_x_netlist,$(RESET_X_DIR)/netlist/run.log)
+
+# VT MIX
+check-slvt:
+	@mkdir -p $(CHECKS_DIR)
+	@tclsh scripts/check_vt_mix.tcl $(CHECKS_DEF) $(SLVT_CAP_PCT) > $(CHECKS_DIR)/slvt.log 2>&1; \
+	    $(call verdict,slvt_share,$(CHECKS_DIR)/slvt.log)
