@@ -133,3 +133,38 @@ Port register skew
 We have no script for the clock skew at the registers on port paths. The
 sign-off command's ``clocks`` check judges it at every corner, against 5% of
 the period or 30 ps of the mean arrival on ASAP7.
+
+Mutants
+-------
+
+The sign-off mutation check once left two mutants alive, and both gaps were
+closed by tests, with no change to the RTL. The rerun with the default draw
+caught 30 of 30 mutants over all modules and 20 of 20 in control logic.
+
+==================  ========  =================================================  =============
+Mutant              Line      Change                                             Caught by
+==================  ========  =================================================  =============
+lane 1 tangency     138       bit 8 of ``d2_sum - s_outer_6`` stuck at 1         ``test=cuts``
+register port       48        ``!reg_req`` stuck at 1 in the ``reg_ack`` logic   ``test=regs``
+==================  ========  =================================================  =============
+
+The ``cuts`` run now also runs the ``tangency`` case. It contains 38 pairs
+whose margin ``|D2 - S^2| - 2 S tol`` is exactly 0, -1 or +1, or lies in one
+of 16 ranges 64 wide between -512 and +511, each on both signs of
+``D2 - S^2``. The ``regs`` run holds ``reg_req`` for 0 to 6 ``cfg_clk``
+cycles after ``reg_ack`` rises, and the monitor requires ``reg_ack`` to stay
+high until ``reg_req`` falls.
+
+The boundary pairs are found by a search in the case generator. Two small
+circles are placed tangent at the beamline, the negative track is moved out
+or in by the tolerance, and its phi0 is then turned until the margin hits
+its target. The pairs are spread over all six sectors of four events, with
+fillers that never pass with each other, so both lanes receive some of
+them. On a copy of the RTL with the bit-8 fault in lane 0 alone, and on one
+with it in lane 1 alone, the ``cuts`` run failed.
+
+The register port monitor now also requires ``reg_ack`` to fall within 6
+``cfg_clk`` cycles of ``reg_req`` falling, in every run. With that limit
+set to 0 it failed in the ``regs``, ``basic`` and ``cfg_reset`` runs. Only
+the ``regs`` run holds ``reg_req`` after the acknowledge, because the timing
+of the register writes in the other runs is left as it was.

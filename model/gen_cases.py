@@ -147,6 +147,42 @@ def quiet_sector(rng, npos, nneg, cuts):
             return positive, negative
 
 
+def tangency_margin(word_a, word_b, tol):
+    # D2 - S^2 and how far |D2 - S^2| lies beyond 2 S tol
+    centre_a = model.circle(word_a)
+    centre_b = model.circle(word_b)
+    dx = centre_b["x"] - centre_a["x"]
+    dy = centre_b["y"] - centre_a["y"]
+    s = centre_a["r"] + centre_b["r"]
+    difference = dx * dx + dy * dy - s * s
+    return difference, abs(difference) - 2 * s * tol
+
+
+def boundary_pairs(rng, tol, targets):
+    # Two small circles tangent at the beamline, the negative one moved out (side 1) or in (side -1)
+    # by tol. Turning its phi0 then sweeps D2 in steps finer than the margin targets, which are
+    # (side, low, high) ranges of |D2 - S^2| - 2 S tol.
+    found = {}
+    while len(found) < len(targets):
+        side = rng.choice([1, -1])
+        curv_a = rng.randint(9000, 16383)
+        curv_b = -rng.randint(9000, 16384)
+        phi0 = rng.randint(-1700, 1700)
+        d0_a = rng.randint(-40, 40)
+        word_a = model.encode_track(curv_a, phi0, d0_a, rng.randint(-300, 300), rng.randint(-900, 900))
+        z0 = rng.randint(-300, 300)
+        tanl = rng.randint(-900, 900)
+        for turn in range(-300, 301):
+            for d0_b in range(d0_a - side * tol - 3, d0_a - side * tol + 4):
+                word_b = model.encode_track(curv_b, phi0 + turn, d0_b, z0, tanl)
+                difference, margin = tangency_margin(word_a, word_b, tol)
+                for index, (want_side, low, high) in enumerate(targets):
+                    if (index not in found and (difference > 0) == (want_side > 0)
+                            and low <= margin <= high):
+                        found[index] = (word_a, word_b)
+    return [found[index] for index in range(len(targets))]
+
+
 def default_cuts():
     cuts = model.Cuts()
     for addr, data in DEFAULT_CFG:
@@ -457,6 +493,33 @@ def case_mixed():
     return events, cfg, []
 
 
+def case_tangency():
+    rng = random.Random(1010)
+    cuts = default_cuts()
+    targets = []
+    for side in (1, -1):
+        targets += [(side, 0, 0), (side, -1, -1), (side, 1, 1)]
+        targets += [(side, low, low + 63) for low in range(-512, 512, 64)]
+    pairs = boundary_pairs(rng, cuts.tol, targets)
+    rng.shuffle(pairs)
+
+    # boundary pairs spread over every sector, among fillers that never pass with each other
+    events = []
+    slots = 24
+    for number in range(slots // 6):
+        event = Event()
+        for sector in range(6):
+            mine = pairs[6 * number + sector::slots]
+            positive, negative = quiet_sector(rng, rng.randint(0, 4), rng.randint(0, 4), cuts)
+            for word_a, word_b in mine:
+                positive.insert(rng.randint(0, len(positive)), word_a)
+                negative.insert(rng.randint(0, len(negative)), word_b)
+            event.add_sector(sector, positive, negative)
+        event.vertices = [rng.randint(-300, 300) for _ in range(3)]
+        events.append(event)
+    return events, DEFAULT_CFG, []
+
+
 CASES = {
     "basic": case_basic,
     "workload": case_workload,
@@ -467,6 +530,7 @@ CASES = {
     "reset": case_reset,
     "edges": case_edges,
     "mixed": case_mixed,
+    "tangency": case_tangency,
 }
 
 

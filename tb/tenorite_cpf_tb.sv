@@ -26,6 +26,7 @@ module tenorite_cpf_tb;
     localparam int CADENCE     = 450;
     localparam int CADENCE_WAIT_MAX = 64;  // source cycles held off per event in a cadence run
     localparam int REG_TIMEOUT = 400;      // cfg_clk cycles for one handshake phase
+    localparam int REG_RELEASE = 6;        // cfg_clk cycles from reg_req falling to reg_ack falling
     localparam real CFG_PERIOD = 8.0;
 
     // DUT PORTS
@@ -150,6 +151,8 @@ module tenorite_cpf_tb;
     bit          reg_busy;
     bit          reg_abort;
     int          reg_phase;      // 0 idle, 1 request, 2 acknowledged, 3 release
+    int          reg_release;    // samples in the release phase
+    int          reg_hold_max;   // cfg_clk cycles reg_req stays high after reg_ack, at most
     bit          reg_read_seen;
     logic [31:0] reg_read_value;
 
@@ -553,11 +556,15 @@ module tenorite_cpf_tb;
                             fail($sformatf("reg_rdata changed from %08h to %08h while reg_ack is high",
                                            reg_read_value, reg_rdata));
                         if (!reg_req) reg_phase = reg_ack ? 3 : 0;
+                        reg_release = 0;
                     end
                     default: begin
                         if (reg_ack && reg_read_seen && reg_rdata !== reg_read_value)
                             fail($sformatf("reg_rdata changed from %08h to %08h while reg_ack is high",
                                            reg_read_value, reg_rdata));
+                        reg_release++;
+                        if (reg_ack && reg_release > REG_RELEASE)
+                            fail($sformatf("reg_ack still high %0d cfg_clk cycles after reg_req fell", reg_release));
                         if (!reg_ack) reg_phase = reg_req ? 1 : 0;
                     end
                 endcase
@@ -569,6 +576,7 @@ module tenorite_cpf_tb;
     task automatic register_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                                    output logic [31:0] read_data, output bit aborted, input bit immediate);
         int waited;
+        int hold;
         while (reg_busy) @(negedge cfg_clk);
         reg_busy = 1;
         aborted  = 0;
@@ -589,8 +597,17 @@ module tenorite_cpf_tb;
                                write ? "write" : "read", address, REG_TIMEOUT));
         end while (!aborted && reg_ack !== 1'b1);
 
+        // Some runs hold reg_req after the acknowledge, so an early fall of reg_ack shows.
         if (!aborted) begin
             read_data = reg_rdata;
+            hold = reg_hold_max > 0 ? random_range(0, reg_hold_max) : 0;
+            for (int step = 0; step < hold && !aborted; step++) begin
+                @(negedge cfg_clk);
+                if (reg_abort) aborted = 1;
+            end
+        end
+
+        if (!aborted) begin
             reg_req = 1'b0;
             waited = 0;
             do begin
@@ -923,6 +940,8 @@ module tenorite_cpf_tb;
         reg_busy = 0;
         reg_abort = 0;
         reg_phase = 0;
+        reg_release = 0;
+        reg_hold_max = 0;
         reg_read_seen = 0;
         reg_read_value = '0;
         trk_pos = 0;
@@ -1335,8 +1354,15 @@ module tenorite_cpf_tb;
                 run_case("edges", 2, 1, 0, "");
             end
             "drops":         run_case("drops",     1, 1, 0,       "");
-            "cuts":          run_case("cuts",      0, 0, 0,       "");
-            "regs":          run_registers();
+            "cuts": begin
+                run_case("cuts", 0, 0, 0, "");
+                core_reset_pulse(16);
+                run_case("tangency", 1, 1, 0, "");
+            end
+            "regs": begin
+                reg_hold_max = 6;
+                run_registers();
+            end
             "core_reset":    run_core_reset();
             "cfg_reset":     run_cfg_reset();
             "min_resets":    run_min_resets();
