@@ -15,6 +15,7 @@ endef
 # LAYOUT
 LAYOUT_TOOL = $(PINNED) laypnr
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | tail -1)
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 define layout_recipe
 	$(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 endef
