@@ -8,7 +8,7 @@ include tools/bench.mk
 SIGNOFF_CONFIG := signoff/tenorite_cpf.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all test model-test unit-test function early signoff cases
+.PHONY: all test model-test unit-test function early signoff cases layout-picture
 
 all: place check
 
@@ -32,3 +32,7 @@ early: $(LAYOUT_RESULTS)/place.def
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/full
+
+# LAYOUT PICTURE FOR THE README
+layout-picture: $(LAYOUT_RESULTS)/../final/tenorite_cpf.png
+	convert $< -resize 640x -colors 64 runs/layout.png

@@ -68,11 +68,12 @@ set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[7]}]
 set core_reset_first [get_pins -hierarchical {*u_core_reset*u_sync*stage1*/D}]
 set register_reset_first [get_pins -hierarchical {*u_port_reset*u_sync*stage1*/D}]
 # rst_n is asynchronous to clk. Its only functional path ends at the first synchronizer stage, and one core period bounds that wire.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_first
+# The bound counts from the pin's input delay, which is the test budget of the mode, so the budget is added to it.
+set_max_delay [expr {$test_port_budget + 1000}] -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_first
 # A hold check at a synchronizer's first stage has no meaning for an asynchronous pin.
 set_false_path -hold -from [get_ports rst_n] -to $core_reset_first
 # cfg_rst_n is asynchronous to cfg_clk and ends at its own synchronizer, bounded like rst_n.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports cfg_rst_n] -to $register_reset_first
+set_max_delay [expr {$test_port_budget + 1000}] -ignore_clock_latency -from [get_ports cfg_rst_n] -to $register_reset_first
 # No hold check at the first stage of the cfg_rst_n synchronizer, as for rst_n.
 set_false_path -hold -from [get_ports cfg_rst_n] -to $register_reset_first
 

@@ -62,6 +62,11 @@ A soft placement blockage of the channel's width and 5.4 um depth keeps the
 placer out of each channel's south mouth, where all of its wires leave.
 Rows are cut 1.08 um around every macro.
 
+The router reaches the macros' M4 pins only along M4 tracks (0.012 um plus a
+multiple of 0.048 um). Each macro is therefore lowered from its intended
+place until its pins lie on those tracks, by less than 0.048 um. The macros
+need no row grid, since the rows beside them are cut.
+
 The candidate buffer (``fakeregfile_32x46``) sits 6 um east of the middle of
 the south edge, in R0, so that its pins face the merge, the pointing unit and
 the output register in the middle.
@@ -88,14 +93,16 @@ Power grid
 ----------
 
 Cells are fed by M1 and M2 follow-pin rails and straps on M8 and M9, with the
-block's supply pins on M9. Signals use M2 to M7.
+block's supply pins on M9. Signals use M2 to M7. The grid and the bump sites
+are derived in *Power grid and bump sites*.
 
 - M9 straps are 1.2 um wide, one of each net every 5.4 um. Every M2 rail
   reaches each M9 strap that crosses it by a via stack.
 - M8 runs parallel to the rails, so an M8 strap over a rail would block the
   stacks of the rails of the other net beside it. We draw the M8 straps
-  0.08 um wide midway between two rails, one of each net every 10.8 um, and
-  join them to M9 only. M9 carries the current.
+  0.08 um wide midway between two rails (0.405 um above a row boundary), one
+  of each net every 10.8 um, and join them to M9 only. M9 carries the
+  current.
 - The macros' supply pins are M4 bars across their width. The M9 straps above
   reach them by via stacks, and the 5.4 um pitch puts at least one strap of
   each net over every macro.
@@ -121,6 +128,75 @@ global placement the flops are stitched by location:
 
 The scan flops have QN only, so every chain inverts at each flop. The design
 is then placed again from scratch, timing driven.
+
+Clock tree
+----------
+
+``make cts`` starts from the placed design and times two corners from here
+on: SS with the LVT and SLVT libraries, and FF with the same flavours. The
+macros' single typical view serves both.
+
+- Port buffers go on every port. Case analysis holds ``scan_en`` and
+  ``test_mode``, so their port buffers are inserted by hand and their nets
+  are buffered by a repair that includes constant ports. ``scan_en`` then
+  reaches every flop and clock gate through a buffer tree.
+- The macros' clock pins are taken off ``clk`` before the tree is built,
+  because the tree builder would otherwise give them a tree of their own,
+  clocked well before their flops. After the tree, each macro gets a buffer
+  of the same kind as the nearest leaf buffer, driven from that leaf
+  buffer's input net. Its two clock pins (25 fF each) would load a leaf like
+  a hundred flops.
+- One tree is built for ``clk`` from its pin at the middle of the south edge
+  and one for ``cfg_clk``, in LVT buffers, with skew bounded at 30 ps. Clock
+  wires are estimated with the M5 values, and they are routed on M4 to M7.
+- The constraints are then read again with the tree built, which propagates
+  the clocks and moves the port delays to the mean clock arrival at the
+  registers.
+- Setup is repaired at both corners, and hold with a 5 ps margin. Hold
+  repair may use the HB delay cells, which the platform otherwise bars
+  together with the other sub-unit cells. The shift constraints are then
+  loaded for a second hold repair, because only they time the reset pins
+  straight into the flops.
+
+Most hold cells sit on scan links. The chains are stitched by location before
+the tree exists, so neighbours in a chain often hang on different leaves.
+
+Routing
+-------
+
+``make global_route`` routes on M2 to M7 with a capacity reduction of 25% on
+every layer, then repairs design rules, setup and hold on the global routes
+in both modes as after the tree. We judge overflow and slack there before the
+detailed route starts. ``make route`` then routes in detail with a fixed seed
+and a time limit of 40 minutes, checks antennas (the kit's LEF has no
+antenna rules), fills every gap in the rows with LVT or SLVT fillers, and
+connects the supplies. The database and DEF are written before extraction,
+which drops the router's patches.
+
+Hand-off views
+--------------
+
+``make views`` writes under ``build/flow/final`` and copies nothing into the
+repository:
+
+=====================  ====================================================
+File                   Contents
+=====================  ====================================================
+``tenorite_cpf.def``   routed layout, which sign-off reads
+``tenorite_cpf.gds``   layout with the kit's cell layouts, the fakeregfiles
+                       kept as their LEF abstracts
+``tenorite_cpf.lef``   abstract for the chip's floorplan
+``tenorite_cpf.v``     final netlist without fillers and taps
+``tenorite_cpf.sdc``   constraints of the functional mode, tree built
+``tenorite_cpf_ss.*``  Liberty model (``.lib``) and SPEF at SS
+``tenorite_cpf_ff.*``  Liberty model (``.lib``) and SPEF at FF
+=====================  ====================================================
+
+Each timing model is written in a session with only its own corner loaded,
+and from a copy of the constraints without ``set_driving_cell``. A model
+counts the port's driver into every arc, and with both corners loaded the
+fast model would take the slow clock-to-output. ``make picture`` draws the
+routed layout into ``build/flow/final/tenorite_cpf.png``.
 
 Checks
 ------

@@ -19,9 +19,13 @@ LVT_LIBS := $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(NLDM)/asap7sc7p5t_$
     $(NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 SLVT_LIBS := $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(NLDM)/asap7sc7p5t_$(group)_SLVT_SS_*.lib.gz))
 SYNTH_LIBS := $(LVT_LIBS) $(SLVT_LIBS) $(MACRO_LIBS)
+FAST_LIBS := $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(NLDM)/asap7sc7p5t_$(group)_LVT_FF_*.lib.gz)) \
+    $(NLDM)/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib \
+    $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(NLDM)/asap7sc7p5t_$(group)_SLVT_FF_*.lib.gz)) $(MACRO_LIBS)
 
 export TOP LANES UTILIZATION ROUTING_LAYERS PLATFORM_DIR THREADS RTL_FILES SYNTH_LIBS
 export FLOW_LIBS := $(SYNTH_LIBS)
+export FLOW_FAST_LIBS := $(FAST_LIBS)
 export FLOW_SDC := constraints/func.sdc
 export SYNTH_SDC := constraints/func.sdc
 export SYNTH_OUT := $(FLOW_BUILD)/synth/$(TOP).v
@@ -37,6 +41,10 @@ OPEN_LAYOUT_TOOL = taskset -c $(CPUS) openroad -exit -threads $(THREADS)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/timing.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/setup.tcl flow/timing.tcl flow/place.tcl flow/scan_stitch.tcl
+CTS_SCRIPTS := $(LAYOUT_HOOKS) flow/setup.tcl flow/timing.tcl flow/report.tcl flow/cts.tcl
+GLOBAL_ROUTE_SCRIPTS := $(LAYOUT_HOOKS) flow/setup.tcl flow/timing.tcl flow/report.tcl flow/global_route.tcl
+ROUTE_SCRIPTS := $(LAYOUT_HOOKS) flow/setup.tcl flow/timing.tcl flow/report.tcl flow/route.tcl
+FINAL_SCRIPTS := $(LAYOUT_HOOKS) flow/setup.tcl flow/timing.tcl flow/report.tcl flow/final.tcl flow/views.tcl flow/gds.py
 
 # CONTENT STAMPS
 # A stage runs again when the hash of its inputs' content changes; dates are not looked at.
@@ -54,6 +62,18 @@ $(FLOW_BUILD)/stamps/floorplan: $(SYNTH_OUT) FORCE
 
 $(FLOW_BUILD)/stamps/place: $(LAYOUT_RESULTS)/floorplan.def FORCE
 	$(call stamp,$(LAYOUT_VERSION),$(LAYOUT_RESULTS)/floorplan.def $(CONSTRAINTS) $(PLACE_SCRIPTS))
+
+$(FLOW_BUILD)/stamps/cts: $(LAYOUT_RESULTS)/place.def FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(FAST_LIBS),$(LAYOUT_RESULTS)/place.def $(CONSTRAINTS) $(CTS_SCRIPTS))
+
+$(FLOW_BUILD)/stamps/global_route: $(LAYOUT_RESULTS)/cts.def FORCE
+	$(call stamp,$(LAYOUT_VERSION),$(LAYOUT_RESULTS)/cts.def $(CONSTRAINTS) $(GLOBAL_ROUTE_SCRIPTS))
+
+$(FLOW_BUILD)/stamps/route: $(LAYOUT_RESULTS)/global_route.def FORCE
+	$(call stamp,$(LAYOUT_VERSION),$(LAYOUT_RESULTS)/global_route.def $(CONSTRAINTS) $(ROUTE_SCRIPTS))
+
+$(FLOW_BUILD)/stamps/final: $(LAYOUT_RESULTS)/route.def FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(KLAYOUT_VERSION),$(LAYOUT_RESULTS)/route.def $(CONSTRAINTS) $(FINAL_SCRIPTS))
 
 FORCE:
 
@@ -78,6 +98,68 @@ $(LAYOUT_RESULTS)/place.def: $(FLOW_BUILD)/stamps/place
 	@mkdir -p $(LOGS)
 	$(call layout_recipe,flow/place.tcl,$(LOGS)/place.log)
 	@grep -E "^worst slack|^tns" $(LOGS)/place.log
+
+# CLOCK TREE AND ROUTING
+.PHONY: cts global_route route
+cts: $(LAYOUT_RESULTS)/cts.def
+global_route: $(LAYOUT_RESULTS)/global_route.def
+route: $(LAYOUT_RESULTS)/route.def
+
+$(LAYOUT_RESULTS)/cts.def: $(FLOW_BUILD)/stamps/cts
+	@mkdir -p $(LOGS)
+	$(call layout_recipe,flow/cts.tcl,$(LOGS)/cts.log)
+	@grep -E "^STAGE|^Design area" $(LOGS)/cts.log
+
+$(LAYOUT_RESULTS)/global_route.def: $(FLOW_BUILD)/stamps/global_route
+	@mkdir -p $(LOGS)
+	$(call layout_recipe,flow/global_route.tcl,$(LOGS)/global_route.log)
+	@grep -E "^STAGE|^Design area|^ROUTE" $(LOGS)/global_route.log
+
+$(LAYOUT_RESULTS)/route.def: $(FLOW_BUILD)/stamps/route
+	@mkdir -p $(LOGS)
+	$(call layout_recipe,flow/route.tcl,$(LOGS)/route.log)
+	@grep -E "^STAGE|^Design area|^ROUTE" $(LOGS)/route.log
+
+# FINAL VIEWS
+# Everything that is handed off is written under build/, and nothing is copied into the repository.
+FINAL := $(FLOW_BUILD)/final
+export FLOW_FINAL := $(FINAL)
+LEF_FILES := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+    asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef fakeregfile_32x46.lef)
+CELL_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+export FLOW_LEFS := $(LEF_FILES)
+FINAL_VIEWS := $(addprefix $(FINAL)/$(TOP),.def .v .sdc .lef .gds _ss.lib _ff.lib _ss.spef _ff.spef)
+GDS_TOOL = taskset -c $(CPUS) klayout -zz -r flow/gds.py
+KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
+
+.PHONY: final views picture bumps
+final views: $(FINAL_VIEWS)
+picture: $(FINAL)/$(TOP).png
+
+$(FINAL)/$(TOP).def $(FINAL)/$(TOP).v $(FINAL)/$(TOP).sdc $(FINAL)/$(TOP).lef &: $(FLOW_BUILD)/stamps/final
+	@mkdir -p $(FINAL) $(LOGS)
+	$(call layout_recipe,flow/final.tcl,$(LOGS)/final.log)
+
+$(FINAL)/$(TOP)_ss.lib $(FINAL)/$(TOP)_ss.spef &: $(FINAL)/$(TOP).def
+	VIEW_CORNER=slow VIEW_SUFFIX=ss $(call layout_recipe,flow/views.tcl,$(LOGS)/views_ss.log)
+	@grep -E "^STAGE" $(LOGS)/views_ss.log
+
+$(FINAL)/$(TOP)_ff.lib $(FINAL)/$(TOP)_ff.spef &: $(FINAL)/$(TOP).def
+	VIEW_CORNER=fast VIEW_SUFFIX=ff $(call layout_recipe,flow/views.tcl,$(LOGS)/views_ff.log)
+	@grep -E "^STAGE" $(LOGS)/views_ff.log
+
+# The fakeregfiles have no layout in the kit, so they stay as their LEF abstracts.
+$(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def flow/gds.py
+	$(GDS_TOOL) -rd routed=$(FINAL)/$(TOP).def -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(LEF_FILES)" -rd cells="$(CELL_GDS)" \
+	    -rd allow_empty='fakeregfile_.*' -rd top=$(TOP) -rd out=$@ > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	@grep -E "^GDS" $(LOGS)/gds.log
+
+$(FINAL)/$(TOP).png: $(FINAL)/$(TOP).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(OPEN_LAYOUT_TOOL) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+
+# Bump sites for the drop analysis, printed as the [power] sources of the sign-off configuration.
+bumps: $(LAYOUT_RESULTS)/route.def
+	python3 flow/bump_sites.py $(LAYOUT_RESULTS)/route.def
 
 # CHECKS
 check: check-flow check-floorplan

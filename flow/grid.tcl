@@ -10,7 +10,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M9 -width 1.2 -spacing 1.5 -pitch 5.4 -offset 1.35
 # M8 straps run parallel to the rails, so each lies midway between two rails, clear of the stacks' landings.
-add_pdn_stripe -grid core -layer M8 -width 0.08 -spacing 2.62 -pitch 10.8 -offset 0.365 -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width 0.08 -spacing 2.62 -pitch 10.8 -offset 0.405 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 # Cut pitches wider than the defaults keep the V6 to V8 arrays within the deck's spacing.
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114

@@ -9,6 +9,30 @@ set site 0.054
 proc snap {value step} {
     expr {floor($value / $step + 1e-6) * $step}
 }
+# The router reaches a macro's M4 pins only along M4 tracks (0.012 um plus a multiple of 0.048), so a macro is lowered
+# until its pins lie on them. Rails run on every row boundary in the channels, and the via stack where a strap meets
+# a rail just outside a macro's north or south edge comes too close to the macro's M4 obstruction. Each of these
+# edges therefore lies on a row boundary or at least 0.06 um inside it. The macros need no row grid otherwise, because
+# the rows beside them are cut.
+proc track_y {master y dbu} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} break
+    }
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set pin [expr {([$box yMin] + [$box yMax]) / 2}]
+    set pitch [expr {round(0.048 * $dbu)}]
+    set row [expr {round(0.27 * $dbu)}]
+    set clearance [expr {round(0.06 * $dbu)}]
+    set y [expr {round($y * $dbu)}]
+    incr y [expr {-(($y + $pin - round(0.012 * $dbu)) % $pitch)}]
+    while 1 {
+        set below [expr {$y % $row}]
+        set above [expr {($row - ($y + [$master getHeight]) % $row) % $row}]
+        if {($below == 0 || $below >= $clearance) && ($above == 0 || $above >= $clearance)} break
+        incr y -$pitch
+    }
+    expr {double($y) / $dbu}
+}
 
 set banks {}
 set candidate_ram {}
@@ -28,7 +52,7 @@ set bank_master [[$block findInst [lindex $banks 0]] getMaster]
 set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 set pair_pitch [expr {($half_width - 2 * $margin) / 3}]
-set bank_y [expr {$margin + [snap [expr {$height - 2 * $margin - $bank_height}] $row]}]
+set bank_y [track_y $bank_master [expr {double([[$block getCoreArea] yMax]) / $dbu - $bank_height}] $dbu]
 foreach {west east} $banks pair {0 1 2} {
     set middle [expr {$margin + ($pair + 0.5) * $pair_pitch}]
     set west_x [snap [expr {$middle - $channel / 2 - $bank_width}] $site]
@@ -43,7 +67,7 @@ foreach {west east} $banks pair {0 1 2} {
 
 # The candidate buffer sits just east of the middle of the south edge, its pins facing the merge and the output register.
 set candidate_x [snap [expr {$half_width + 6}] $site]
-set candidate_y [expr {$margin + 20 * $row}]
+set candidate_y [track_y [[$block findInst $candidate_ram] getMaster] [expr {$margin + 20 * $row}] $dbu]
 place_macro -macro_name $candidate_ram -location [list $candidate_x $candidate_y] -orientation R0 -exact
 
 foreach name [concat $banks [list $candidate_ram]] {

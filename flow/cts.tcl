@@ -1,0 +1,137 @@
+set corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+read_db $results/place.odb
+source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] report.tcl]
+set block [ord::get_db_block]
+
+# PORT BUFFERS
+buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
+# Case analysis holds scan_en and test_mode, which buffer_ports then skips, so their buffers go in by hand.
+foreach port {scan_en test_mode} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[[$block findBTerm $port] getNet] getName] \
+        -buffer_name ${port}_port -net_name ${port}_core
+}
+
+# DESIGN RULES
+# The same case analysis would keep scan_en's fanout of every flop and clock gate on one net.
+estimate_parasitics -placement
+repair_design_with_constant_ports
+detailed_placement
+
+# MACRO CLOCK PINS
+# The tree builder would give the macros a tree of their own, clocked well before the flops that they talk to. Their
+# clock pins come off clk here and are hung on the register tree once it stands.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set root [[[$inst findITerm wclk] getNet] getName]
+    foreach pin {wclk rclk} {
+        [$inst findITerm $pin] disconnect
+    }
+    lappend macro_clocks [list $inst $root]
+}
+
+# CLOCK TREES
+# clk enters at the middle of the south edge and cfg_clk at its west end. The skew bound keeps the builder from
+# spending skew on timing, and the trees stay in LVT as the flops do.
+clock_tree_with_skew_limit 30 -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# MACROS ON THE REGISTER TREE
+# The two clock pins of a macro (25 fF each) load a net like a hundred flops, so each macro gets a buffer of its own,
+# of the kind of the nearest leaf buffer and on that buffer's input net. The macro then sits at the flops' depth.
+proc leaf_buffers {net} {
+    set leaves {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
+                set driver [$current getFirstOutput]
+                if {$driver ne "NULL" && [lsearch -exact $leaves [$driver getInst]] < 0} {
+                    lappend leaves [$driver getInst]
+                }
+            }
+        }
+    }
+    return $leaves
+}
+set dbu [$block getDbUnitsPerMicron]
+foreach item $macro_clocks {
+    lassign $item macro root
+    lassign [[$macro findITerm wclk] getAvgXY] found pin_x pin_y
+    set nearest ""
+    foreach leaf [leaf_buffers [$block findNet $root]] {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $leaf
+            set best $distance
+        }
+    }
+    set name [string map {\\ {} [ _ ] _ . _} [$macro getName]]_clock
+    set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach pin {wclk rclk} {
+        [$macro findITerm $pin] connect $net
+    }
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "CLOCK %s on %s beside %s, %.1f um away" [$macro getName] $name [$nearest getName] \
+        [expr {double($best) / $dbu}]]
+}
+global_connect
+detailed_placement
+
+# CONSTRAINTS AFTER THE TREE
+# Reading the constraints again with the tree built propagates the clocks and moves the port budgets to the mean
+# arrival at the registers.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_stage tree
+
+# TIMING REPAIR
+# The platform bars every sub-unit cell, the HB delay cells too. Hold repair may use those, because one of them
+# replaces several buffers on a scan link.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
+repair_design
+repair_timing -setup
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5
+
+# SHIFT MODE HOLD
+# In shift mode the reset pins reach the flops straight through the synchronizers, and those paths are timed only
+# with the shift constraints loaded. The functional constraints then come back for the last setup pass.
+read_sdc [file join [file dirname $::env(FLOW_SDC)] shift.sdc]
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin 5
+set_dont_use $delay_cells
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# REPORT
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_stage cts
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $results/cts_setup_ends.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end > $results/cts_hold_ends.rpt
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1 > $results/cts_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/cts_limits.rpt
+
+# SAVE
+write_db $results/cts.odb
+write_def $results/cts.def

@@ -1,0 +1,59 @@
+Runs
+====
+
+Each row is one run of the layout flow from the placed design on, with
+``CPUS=8-13 THREADS=6``. The trial synthesis has a record of its own. Slack is from the flow's own timing at the last
+stage reached (extracted after routing, global routes before), setup at SS
+and hold at FF, in ps. Overflow counts global routing edges above their full
+capacity. Area counts cells, taps and macros without fill, and its share is
+over the L (28,471 um2).
+
+====  ============  ==========  ======  =====  =====  ========  =======  ===============
+Run   Netlist       Stage       WNS     TNS    Hold   Overflow  Markers  Area (um2, %)
+====  ============  ==========  ======  =====  =====  ========  =======  ===============
+1     5295fbd       cts         +27.3   0      +10.0  n/a       n/a      16,941 (59.5)
+2     5295fbd       cts         +32.7   0      +5.1   n/a       n/a      16,695 (58.6)
+3     5295fbd       route,      +12.6   0      +6.7   0         n/a      16,615 (58.4)
+                    stopped
+4     5295fbd       route,      +14.7   0      +6.9   0         6,086    16,637 (58.4)
+                    stopped
+5     5295fbd       final       +11.7   0      +1.3   0         30       16,637 (58.4)
+6     95ecd6a       route       +13.8   0      +4.8   0         32       16,568 (58.2)
+7     95ecd6a       final       +17.3   0      +4.9   0         30       16,679 (58.6)
+====  ============  ==========  ======  =====  =====  ========  =======  ===============
+
+- Run 1: the macros' clock pins on a leaf net put them 300 ps after the
+  flops (macro clock pins on the register tree).
+- Run 2: a buffer of its own for each macro, LVT port buffers, hold margin
+  5 ps.
+- Run 3: HB delay cells freed for hold repair (hold cells on scan links). The
+  detailed route stopped with 1,066 macro pins off the M4 tracks (macro pins
+  off the M4 tracks).
+- Run 4: macros on M4 tracks and rows. The route finished with 6,086 markers
+  in the grid, and the fill step stopped on a missing SLVT filler (M8 ties
+  and the first full route).
+- Run 5: M8 ties centred, SLVT fillers. GDS and views written. Sign-off
+  failed only the shift mode's reset bound (back-end sign-off of the first
+  routed layouts).
+- Run 6: new netlist (86,934 cells at synthesis) and the reset bound fixed.
+  Macros on M4 tracks without the row grid, two M4 markers at bank 5.
+- Run 7: macro edges clear of the rails. GDS and views written, sign-off's
+  back-end checks all passed (setup +26.5 ps, hold +4.9 ps, 0 router
+  markers).
+
+Wall times of run 7 on six cores:
+
+================================================  ===========
+Step                                              Wall time
+================================================  ===========
+Floorplan to detailed route (``make route``)      1 min 26 s
+Views, GDS and picture (``make views picture``)   1 min 33 s
+Back-end sign-off, five checks, four jobs         16 min 43 s
+================================================  ===========
+
+Of the layout steps, the clock tree stage takes about 50 s, global routing
+with its repairs about 25 s, and the detailed route itself 14 s.
+
+The 30 markers of runs 5 and 7 are the vertex pins on the notch's edge,
+which the router treats as an obstruction. Sign-off's own routing check finds
+none there.
