@@ -12,20 +12,25 @@ Grid
 =======  ==========  =============================  ===========================
 Layer    Width (um)  Pitch of one net (um)          Purpose
 =======  ==========  =============================  ===========================
-M9       1.2         5.4, VSS 2.7 um from VDD       vertical straps, block pins
+M9       0.56        2.7, VSS 1.35 um from VDD      vertical straps, block pins
 M8       0.08        10.8, VSS 2.7 um from VDD      horizontal ties between M9
                                                     straps
 M2, M1   0.018       0.54 (rails alternate every    follow-pin rails
                      0.27 um row)
 =======  ==========  =============================  ===========================
 
-- Every M2 rail meets a strap of its net on M9 every 5.4 um, and the stack
+- Every M2 rail meets a strap of its net on M9 every 2.7 um, and the stack
   from M2 to M9 stands at each of these crossings. A cell is therefore at
-  most 2.7 um of rail from a stack, so the thin rails carry their current
+  most 1.35 um of rail from a stack, so the thin rails carry their current
   only a short way.
-- The pitch of 5.4 um lies below the narrowest macro's width (6.08 um for
-  the candidate buffer), so straps of both nets cross every macro and reach
-  its M4 supply bars by stacks.
+- Each stack leaves a pad on M7 as wide as the M9 strap above it, and M7
+  allows a vertical wire at most 0.64 um wide. The straps are therefore
+  0.56 um wide, two of each net in every 5.4 um, which keeps the metal of
+  one 1.2 um strap. The first full sign-off found 5,338 markers of that rule
+  with 1.2 um straps.
+- The pitch of 2.7 um lies well below the narrowest macro's width (6.08 um
+  for the candidate buffer), so straps of both nets cross every macro and
+  reach its M4 supply bars by stacks.
 - The M8 ties run parallel to the rails. A tie over a rail would collide
   with the stacks of the rails beside it, so each tie lies midway between two
   rails (0.405 um above a row boundary, plus multiples of 10.8 um). With its
@@ -49,14 +54,14 @@ Until the chip fixes its bump map, we assume one VDD and one VSS site every
   both directions,
 - a site counts only where it lies inside the L, so the notch gets none.
 
-A bump pad of 16 um covers three straps of its own net, because those are
-5.4 um apart. The drop analysis is therefore fed at one point on each of the
+A bump pad of 16 um covers six straps of its own net, because those are
+2.7 um apart. The drop analysis is therefore fed at one point on each of the
 net's straps under the pad, at the site's height, and not at a single point.
 
 ``make bumps`` reads the routed DEF's M9 straps and prints these points as
 the ``[power]`` sources of the sign-off configuration. It fails when a site
 has no strap of its net under it. On the current outline (242.2 x 161.5 um)
-this gives 12 VDD sites and 10 VSS sites, fed at 36 and 30 points.
+this gives 12 VDD sites and 10 VSS sites, fed at 72 and 60 points.
 
 Not yet checked
 ---------------

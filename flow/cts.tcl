@@ -74,8 +74,9 @@ foreach item $macro_clocks {
             set best $distance
         }
     }
+    # Buffer and net need names of their own, since a flat netlist reader refuses an instance named like a net.
     set name [string map {\\ {} [ _ ] _ . _} [$macro getName]]_clock
-    set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+    set buffer [odb::dbInst_create $block [$nearest getMaster] ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
     [$buffer findITerm Y] connect $net

@@ -8,7 +8,9 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M9 -width 1.2 -spacing 1.5 -pitch 5.4 -offset 1.35
+# M9 straps stay under the 0.64 um that M7 allows a vertical wire, since each stack to the rails leaves an M7 pad as
+# wide as the strap. Two narrow straps a net in each 5.4 um keep the metal of one 1.2 um strap.
+add_pdn_stripe -grid core -layer M9 -width 0.56 -spacing 0.79 -pitch 2.7 -offset 1.35
 # M8 straps run parallel to the rails, so each lies midway between two rails, clear of the stacks' landings.
 add_pdn_stripe -grid core -layer M8 -width 0.08 -spacing 2.62 -pitch 10.8 -offset 0.405 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}

@@ -1,8 +1,10 @@
 Runs
 ====
 
-Each row is one run of the layout flow from the placed design on, with
-``CPUS=8-13 THREADS=6``. The trial synthesis has a record of its own. Slack is from the flow's own timing at the last
+Each row is one run of the layout flow. Runs P1 and P2 stopped at global
+placement, with ``CPUS=0-3 THREADS=4``; their slack is at SS before the
+clock tree, with scan flops, clock gates, OCV and uncertainty in. Runs 1 to 7
+went on from the placed design with ``CPUS=8-13 THREADS=6``. The trial synthesis has a record of its own. Slack is from the flow's own timing at the last
 stage reached (extracted after routing, global routes before), setup at SS
 and hold at FF, in ps. Overflow counts global routing edges above their full
 capacity. Area counts cells, taps and macros without fill, and its share is
@@ -11,6 +13,8 @@ over the L (28,471 um2).
 ====  ============  ==========  ======  =====  =====  ========  =======  ===============
 Run   Netlist       Stage       WNS     TNS    Hold   Overflow  Markers  Area (um2, %)
 ====  ============  ==========  ======  =====  =====  ========  =======  ===============
+P1    bf0c3a2 (1)   place       +42.0   0      -7.9   n/a       n/a      18,088 (54.0)
+P2    bf0c3a2 (1)   place       +30.2   0      -5.8   n/a       n/a      18,088 (54.0)
 1     5295fbd       cts         +27.3   0      +10.0  n/a       n/a      16,941 (59.5)
 2     5295fbd       cts         +32.7   0      +5.1   n/a       n/a      16,695 (58.6)
 3     5295fbd       route,      +12.6   0      +6.7   0         n/a      16,615 (58.4)
@@ -22,6 +26,13 @@ Run   Netlist       Stage       WNS     TNS    Hold   Overflow  Markers  Area (u
 7     95ecd6a       final       +17.3   0      +4.9   0         30       16,679 (58.6)
 ====  ============  ==========  ======  =====  =====  ========  =======  ===============
 
+- (1) The netlist of the first RTL, with 31-stage lanes (105,465 cells at
+  synthesis, 26,153 flops). Its outline was 273.0 x 182.0 um, and its
+  area share is over that L (36,290 um2).
+- Runs P1 and P2: the first timing-driven placements on the L outline with
+  the banks as mirrored pairs. P2 stitched the eight chains after a first
+  placement. Both were within the 50 ps allowance before the tree, so the
+  flow went on to the clock tree with the shorter pipelines.
 - Run 1: the macros' clock pins on a leaf net put them 300 ps after the
   flops (macro clock pins on the register tree).
 - Run 2: a buffer of its own for each macro, LVT port buffers, hold margin
