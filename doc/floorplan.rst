@@ -22,22 +22,26 @@ against 0.2916 um2 for DFFHQNx1), because the swap follows the floorplan.
 - A frozen outline is passed to the step as ``DIE_SIZE="W H"`` and then
   replaces the computed one.
 
-The first synthesis of the real RTL (``LANES`` = 2) gives the figures below.
-They rest on the typical-only macro views and are estimates.
+The outline was frozen at RTL freeze on the netlist of the shorter lane and
+pointing pipelines. Its figures rest on the typical-only macro views and are
+estimates.
 
 =============================  =================
 Quantity                       Value
 =============================  =================
-Standard cells                 106,000
-Cell area, flops as SDFH       18,071 um2
+Standard cells (synthesis)     86,934
+Cell area, flops as SDFH       13,798 um2
 Macro area (seven)             1,507 um2
-Bounding box                   273.0 x 182.0 um
-Core L                         36,290 um2
-Starting utilization           53.9%
+Bounding box                   242.244 x 161.480 um
+Core L                         28,471 um2
+Starting utilization           53.8%
+Utilization after routing      58.6%
 =============================  =================
 
-This is well above the planned box of about 190 x 127 um, since the netlist
-holds about twice the planned 51,000 cells.
+The box is well above the planned 190 x 127 um, since the netlist holds
+about 1.7 times the planned 51,000 cells (the specification, section Sizes).
+The first RTL, with 31-stage lanes, had given a box of 273.0 x 182.0 um.
+The frozen size is passed to the floorplan as ``DIE_SIZE``.
 
 Macros
 ------

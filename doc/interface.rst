@@ -36,7 +36,7 @@ reg_rdata       out  32     cfg_clk   read data, valid while reg_ack is high aft
 test_mode       in   1                1 in test: resets bypass their synchronizers
 scan_en         in   1                scan shift enable, also the clock gates' test enable
 scan_in         in   8                scan chain inputs (chains 0 to 6 on clk, 7 on cfg_clk)
-scan_out        out  8                scan chain outputs (driven low until the chains are stitched)
+scan_out        out  8                scan chain outputs; outside shift they follow each chain's last flop
 ==============  ===  =====  ========  ==================================================
 
 Streams

@@ -494,7 +494,6 @@ module tenorite_cpf_tb;
             if ($isunknown({trk_ready, vtx_ready, cand_valid}))
                 fail($sformatf("unknown handshake output trk_ready=%b vtx_ready=%b cand_valid=%b",
                                trk_ready, vtx_ready, cand_valid));
-            if (scan_out !== 8'h00) fail($sformatf("scan_out is %02h outside test", scan_out));
             if (quiet && (trk_ready || vtx_ready || cand_valid))
                 fail($sformatf("core reset: trk_ready=%b vtx_ready=%b cand_valid=%b %s",
                                trk_ready, vtx_ready, cand_valid,
