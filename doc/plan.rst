@@ -391,6 +391,18 @@ Clocks and resets
   the pin straight through. What each reset clears, and its minimum length,
   are in the interface specification.
 
+Power and sign-off
+------------------
+
+- The supply is fed from the chip's bumps. Until the chip fixes its bump map,
+  we assume one VDD and one VSS site every 50 um on the M9 straps, over the L
+  only, and the static drop on each rail must stay within 3% at the
+  workload's power, counting 1.2 mW for each sector bank and 0.8 mW for the
+  candidate buffer. The grid and the sites are derived in the power notes.
+- The block is flat, so the timing that the sign-off command reports on the
+  routed layout is the flat timing of the block. No timing model of a part
+  stands between its registers.
+
 Sizes
 -----
 

@@ -5,6 +5,8 @@ endif
 TOP := tenorite_cpf
 LANES ?= 2
 UTILIZATION := 0.54
+# Outline frozen at RTL freeze (box width and height in um); an empty value sizes it from the netlist again.
+DIE_SIZE ?= 242.244 161.480
 ROUTING_LAYERS := M2-M7
 FLOW_BUILD := build/flow
 LAYOUT_RESULTS := $(FLOW_BUILD)/layout
@@ -23,7 +25,7 @@ FAST_LIBS := $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(NLDM)/asap7sc7p5t_
     $(NLDM)/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib \
     $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(NLDM)/asap7sc7p5t_$(group)_SLVT_FF_*.lib.gz)) $(MACRO_LIBS)
 
-export TOP LANES UTILIZATION ROUTING_LAYERS PLATFORM_DIR THREADS RTL_FILES SYNTH_LIBS
+export TOP LANES UTILIZATION DIE_SIZE ROUTING_LAYERS PLATFORM_DIR THREADS RTL_FILES SYNTH_LIBS
 export FLOW_LIBS := $(SYNTH_LIBS)
 export FLOW_FAST_LIBS := $(FAST_LIBS)
 export FLOW_SDC := constraints/func.sdc
