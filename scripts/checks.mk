@@ -12,9 +12,9 @@ SLVT_CAP_PCT := 32
 CHECK_TIMEOUT := 600
 
 # CELL MODELS
-# Functional models from the SS Liberty of both Vts. The clock gate has no function there and takes the bench's model.
+# Functional models from the SS Liberty of both Vts. Clock gates have no function there and take the bench's model.
 MODEL_LIBS := $(LVT_LIBS) $(SLVT_LIBS) $(NLDM)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
-CELL_MODELS := $(CHECKS_DIR)/cells.v tb/models/icg_asap7.sv tests/cells/physical_cells.v \
+CELL_MODELS := $(CHECKS_DIR)/cells.v tb/models/icg_asap7.sv tests/cells/clock_gates.v tests/cells/physical_cells.v \
     sim/fakeregfile_64x64.v sim/fakeregfile_32x46.v
 
 $(CHECKS_DIR)/cells.v: $(MODEL_LIBS)
