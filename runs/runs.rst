@@ -68,3 +68,23 @@ with its repairs about 25 s, and the detailed route itself 14 s.
 The 30 markers of runs 5 and 7 are the vertex pins on the notch's edge,
 which the router treats as an obstruction. Sign-off's own routing check finds
 none there.
+
+Complete sign-off runs
+----------------------
+
+Each of these ran every check of the sign-off command on the routed layout,
+with six jobs. Slack is sign-off's own, setup at SS and hold at FF, in ps.
+
+====  ========  =======  ======  =====  ================  ===========  =======
+Run   Commit    Setup    Hold    Drop   DRC markers       Checks       Verdict
+                                 (%)    judged            passed
+====  ========  =======  ======  =====  ================  ===========  =======
+8     f36b609   +26.5    +4.9    n/a    5,338 (M7.W.2)    19           FAIL
+9     cadcff9   +38.9    +5.7    n/a    20,189 (M5.W.3)   23           FAIL
+10    79e5ff9   +35.9    +4.6    16.4   20,189 (M5.W.3)   26           FAIL
+====  ========  =======  ======  =====  ================  ===========  =======
+
+Runs 8 and 9 could not reach the drop analysis (an unreadable final netlist,
+then a bench check that the stitched netlist could not meet). The records
+``run8_first_full_signoff``, ``run9_second_full_signoff`` and
+``run10_third_full_signoff`` give the failing lines and the fixes.
