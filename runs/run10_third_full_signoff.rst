@@ -35,3 +35,21 @@ mutants (30 of 30, 20 of 20), size, equiv, rtl, structure, crossings,
 placement, macros, grid, routing, power, lvs, corners, parasitics, slack
 (setup +35.9 ps at SS, hold +4.6 ps at FF, TNS 0 everywhere), clocks,
 electrical, sdc, constrained, exceptions and goals.
+
+Slack by mode and corner (ns; TNS is 0 everywhere, since no path fails):
+
+======================  ========  ========  ========
+Slack                   SS        TT        FF
+======================  ========  ========  ========
+setup, func             0.0359    0.2609    0.3112
+hold, func              0.0146    0.0100    0.0046
+output setup, func      0.1104    0.2089    0.2642
+output hold, func       0.0913    0.0613    0.0424
+setup, shift            0.6407    0.7416    0.7978
+hold, shift             0.0146    0.0100    0.0046
+======================  ========  ========  ========
+
+Other figures: power 81.2 mW on the workload at TT (internal 61.4,
+switching 10.7, leakage 1.1, clock 8.6), 102,459 placed cells, 463,046 um
+of signal wire, skew at port registers 9.5 ps on clk and 1.1 ps on
+cfg_clk, clock slew 23.7 ps, 0 router markers, LVS 7 of 7.
