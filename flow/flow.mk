@@ -178,5 +178,7 @@ check-floorplan: $(LAYOUT_RESULTS)/place.def
 	    test $$status -eq 0 || exit 1; \
 	done
 
-eqcheck: $(SYNTH_OUT)
-	$(call equivalence_recipe,$(realpath build)/flow/eqcheck,$(SYNTH_OUT),$(SYNTH_STAGES),)
+# The last netlist of the flow through placement holds the scan chains: shift is held off and the scan outputs are
+# compared by the scan checks instead.
+eqcheck: $(LAYOUT_RESULTS)/place.def
+	$(call equivalence_recipe,$(realpath build)/flow/eqcheck,$(LAYOUT_RESULTS)/place.v,$(SYNTH_STAGES),scan_en: 0,scan_out)
