@@ -82,9 +82,14 @@ Run   Commit    Setup    Hold    Drop   DRC markers       Checks       Verdict
 8     f36b609   +26.5    +4.9    n/a    5,338 (M7.W.2)    19           FAIL
 9     cadcff9   +38.9    +5.7    n/a    20,189 (M5.W.3)   23           FAIL
 10    79e5ff9   +35.9    +4.6    16.4   20,189 (M5.W.3)   26           FAIL
+11    f9c88f1   +37.3    +5.4    16.1   0                 26           FAIL
+12    bb00940   +33.4    +5.0    4.3    0                 27           OPEN
 ====  ========  =======  ======  =====  ================  ===========  =======
 
 Runs 8 and 9 could not reach the drop analysis (an unreadable final netlist,
 then a bench check that the stitched netlist could not meet). The records
-``run8_first_full_signoff``, ``run9_second_full_signoff`` and
-``run10_third_full_signoff`` give the failing lines and the fixes.
+``run8_first_full_signoff``, ``run9_second_full_signoff``,
+``run10_third_full_signoff`` and ``run11_power_mesh`` give the failing lines
+and the fixes. Run 11 used 0.62 um M9 straps on the grid of run 10 (its only
+DRC failure was a pending row that no longer matched), and run 12 the M7 and
+M8 mesh, whose drop is the only open item.

@@ -13,32 +13,32 @@ L-shaped outline whose north-east quarter belongs to the vertex finder.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed design of run 10 (drawn by `make picture`, reduced
+The picture is the routed design of run 12 (drawn by `make picture`, reduced
 by `make layout-picture`). The six sector banks stand in mirrored pairs on
 the north edge, the candidate buffer at the middle of the south edge.
 
 ## Targets and results
 
-Figures come from the layout of commit 9e55dd0 (sign-off run 10) unless a row names another run. Run records are in `runs/`.
+Figures come from the layout of commit bb00940 (sign-off run 12) unless a row names another run. Run records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | setup slack +35.9 ps, TNS 0 | sign-off run 10 |
-| Hold at FF | 10 ps uncertainty | hold slack +4.6 ps | sign-off run 10 |
-| Register clock, scan shift | 125 MHz, 100 MHz | met in `func` and `shift` at SS, TT and FF | sign-off run 10 |
-| Port budgets | tracks 400 ps, vertices 350 ps, candidates 500 ps, register port 3.6 ns | met; skew at port registers 9.5 ps (clk) | sign-off run 10 |
+| Core clock at SS (0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | setup slack +33.4 ps, TNS 0 | sign-off run 12 |
+| Hold at FF | 10 ps uncertainty | hold slack +5.0 ps | sign-off run 12 |
+| Register clock, scan shift | 125 MHz, 100 MHz | met in `func` and `shift` at SS, TT and FF | sign-off run 12 |
+| Port budgets | tracks 400 ps, vertices 350 ps, candidates 500 ps, register port 3.6 ns | met; skew at port registers 9.9 ps (clk) | sign-off run 12 |
 | Worst-case event | at most 300 cycles | 239 cycles (`bench_event_cycles`) | bench `workload` |
-| Cells | about 51,000 planned, ceiling 102,000 | 86,927 synthesized, 102,459 placed | sign-off run 10 |
+| Cells | about 51,000 planned, ceiling 102,000 | 86,927 synthesized, 102,427 placed | sign-off run 12 |
 | Outline | L, 1.5:1 box, NE quarter removed | 242.244 x 161.480 um box, frozen | floorplan |
-| Utilization over the L | 54% at the start | 53.8% at the floorplan, 58.6% routed | run 7 table |
-| SLVT share | at most 32% of cells | 12.2% | own check on the routed design |
-| Signal layers | M2 to M7, power on M8 and M9 | met, 0 router markers, 0 opens or shorts | sign-off run 10 |
-| Static IR drop | at most 3% per rail | VDD 12.3%, VSS 16.4% (miss) | sign-off run 10 |
-| DRC | no class beyond a stock block's | 20,189 markers of M5.W.3 (miss) | sign-off run 10 |
-| LVS | pins and ports on their nets | pass | sign-off run 10 |
-| Power (workload, TT) | reported | 81.2 mW | sign-off run 10 |
-| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | sign-off run 10 |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | sign-off run 10 |
+| Utilization over the L | 54% at the start | 53.8% at the floorplan, 58.6% routed | runs table, run 7 |
+| SLVT share | at most 32% of cells | 11.9% (12,215 of 102,427) | own check, run 12 |
+| Signal layers | M2 to M7, power on M8 and M9 | met, 0 router markers, 0 opens or shorts | sign-off run 12 |
+| Static IR drop | at most 3% per rail | VDD 3.8%, VSS 4.3% (open) | sign-off run 12 |
+| DRC | no class beyond a stock block's | pass | sign-off run 12 |
+| LVS | pins and ports on their nets | pass | sign-off run 12 |
+| Power (workload, TT) | reported | 81.2 mW | sign-off run 12 |
+| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | sign-off run 12 |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | sign-off run 12 |
 
 Figures that touch the register-file macros rest on their typical-only
 views and are estimates, and so are power and IR drop, where the macros
@@ -46,22 +46,18 @@ count only as the specification's 1.2 mW and 0.8 mW.
 
 ## Status
 
-The block is **not signed off**. The last complete sign-off run (run 10)
-gives SIGNOFF FAIL with 26 checks passed and two open, both listed in
-`signoff/pending`:
-
-- **IR drop** (12.3% and 16.4% against 3%). The grid has vertical M9 straps
-  and only thin M8 ties, so the current has no wide path sideways between
-  the bump columns, and the worst drop sits at the banks on the north edge.
-  A first try with M8 straps on the rails stopped the grid generator
-  (PDN-0179). A horizontal mesh that the stacks can pass is the next work.
-- **DRC** (M5.W.3): the stacks from the rails to narrow M9 straps leave M5
-  pads whose width is an even multiple of the M5 minimum.
+The block is **not signed off**. The last complete sign-off run (run 12)
+gives SIGNOFF OPEN: 27 checks pass and the static IR drop stays open in
+`signoff/pending`, at 3.8% on VDD and 4.3% on VSS against 3%. An M7 and M8
+mesh brought it down from 12.3% and 16.4%; the worst points are now the
+banks on the north edge and bank 0 in the north-west corner, whose supply
+reaches them through a few stacks. Wider M8 straps gave 3.26% and 3.34% in
+an experiment that was not taken further (`runs/run11_power_mesh.rst`).
 
 Closed: function (bench, gate-level simulation on both netlists, coverage,
 mutants), logic (size, equivalence, RTL match, structure, crossings), timing
 in both modes at every corner with extracted parasitics, placement, grid,
-routing, power, LVS and the throughput goal. The own checks (floorplan
+routing, power, DRC, LVS and the throughput goal. The own checks (floorplan
 targets, scan chains and shift through every chain, X after reset, SLVT
 share) pass on the routed design. The sign-off command's `clocks` check
 judges the skew at port registers, so no own script does. The block is
