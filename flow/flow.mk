@@ -80,7 +80,7 @@ $(FLOW_BUILD)/stamps/final: $(LAYOUT_RESULTS)/route.def FORCE
 FORCE:
 
 # STAGES
-.PHONY: synth floorplan place check check-flow check-floorplan eqcheck
+.PHONY: synth floorplan place check check-flow check-floorplan equivalence
 synth: $(SYNTH_OUT)
 floorplan: $(LAYOUT_RESULTS)/floorplan.def
 place: $(LAYOUT_RESULTS)/place.def
@@ -180,5 +180,5 @@ check-floorplan: $(LAYOUT_RESULTS)/place.def
 
 # The last netlist of the flow through placement holds the scan chains: shift is held off and the scan outputs are
 # compared by the scan checks instead.
-eqcheck: $(LAYOUT_RESULTS)/place.def
-	$(call equivalence_recipe,$(realpath build)/flow/eqcheck,$(LAYOUT_RESULTS)/place.v,$(SYNTH_STAGES),scan_en: 0,scan_out)
+equivalence: $(LAYOUT_RESULTS)/place.def
+	$(call equivalence_recipe,$(realpath build)/flow/equivalence,$(LAYOUT_RESULTS)/place.v,$(SYNTH_STAGES),scan_en: 0,scan_out)

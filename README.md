@@ -96,7 +96,7 @@ and the installed sign-off command `signoff`, which is the project's sign-off.
 |---|---|
 | `make test` | model self-check, then `signoff run --only lock,design,bench,mutants` (the test command of CI) |
 | `make place check` | synthesis, floorplan, scan swap and stitch, global placement, and the flow and floorplan checks |
-| `make eqcheck` | proves the placed, scan-stitched netlist equal to the RTL (shift held off) |
+| `make equivalence` | proves the placed, scan-stitched netlist equal to the RTL (shift held off) |
 | `make early` | early sign-off of the constraints and taps on the placed design |
 | `make final` | clock tree, routing, GDS and hand-off views under `build/flow/final/` |
 | `make own-checks` | scan chains and shift, X after reset, SLVT share |
