@@ -63,3 +63,9 @@ macro_mw.fakeregfile_32x46 = 0.8
 [[goal]]
 figure = "bench_event_cycles"
 max = 300
+
+# OUTLINE
+# Frozen at RTL freeze: the L's 1.5:1 bounding box of 242.244 x 161.480 um.
+[[goal]]
+figure = "die_area_um2"
+max = 39118
