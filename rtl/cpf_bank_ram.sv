@@ -1,6 +1,7 @@
 // Sector bank: one 64 x 64 register-file macro on the core clock.
 module cpf_bank_ram (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        read_enable,
     input  logic [5:0]  read_address,
     output logic [63:0] read_data,
@@ -9,12 +10,31 @@ module cpf_bank_ram (
     input  logic [63:0] write_data
 );
 
+    // CLOCK GATES
+    // The macro's clock pins take most of its power on every edge, so each port is clocked only when it is used.
+    logic read_clk, write_clk;
+
+    cpf_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_enable),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    cpf_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (write_enable),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
+    // MACRO
     fakeregfile_64x64 u_macro (
-        .rclk      (clk),
+        .rclk      (read_clk),
         .ren_in    (read_enable),
         .raddr_in  (read_address),
         .rdata_out (read_data),
-        .wclk      (clk),
+        .wclk      (write_clk),
         .wen_in    (write_enable),
         .waddr_in  (write_address),
         .wdata_in  (write_data),

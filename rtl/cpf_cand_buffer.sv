@@ -123,6 +123,7 @@ module cpf_cand_buffer (
     // RAM FIFO
     cpf_cand_ram u_ram (
         .clk           (clk),
+        .scan_en       (scan_en),
         .read_enable   (read_issue),
         .read_address  (read_address),
         .read_data     (read_data),

@@ -224,6 +224,7 @@ module tenorite_cpf #(
     for (genvar s = 0; s < 6; s++) begin : g_bank
         cpf_bank_ram u_bank (
             .clk           (clk),
+            .scan_en       (scan_en),
             .read_enable   (bank_read_enable[s]),
             .read_address  (bank_read_address),
             .read_data     (bank_read_data[s]),
