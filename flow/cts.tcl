@@ -19,17 +19,23 @@ estimate_parasitics -placement
 repair_design_with_constant_ports
 detailed_placement
 
-# MACRO CLOCK PINS
-# The tree builder would give the macros a tree of their own, clocked well before the flops that they talk to. Their
-# clock pins come off clk here and are hung on the register tree once it stands.
-set macro_clocks {}
+# MACRO CLOCK GATES
+# Each macro port is clocked through a clock gate of its own. The tree builder would give these gates a tree of
+# their own, clocked well before the flops that the macros talk to, so their clock pins come off clk here and are
+# hung on the register tree once it stands.
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set root [[[$inst findITerm wclk] getNet] getName]
-    foreach pin {wclk rclk} {
-        [$inst findITerm $pin] disconnect
+    foreach pin {rclk wclk} {
+        set gate [[[$inst findITerm $pin] getNet] getFirstOutput]
+        if {$gate eq "NULL" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} {
+            error "[$inst getName]/$pin is not driven by a clock gate"
+        }
+        set gate [$gate getInst]
+        set root [[$gate findITerm CLK] getNet]
+        [$gate findITerm CLK] disconnect
+        lappend macro_gates [list $gate $inst $pin [$root getName]]
     }
-    lappend macro_clocks [list $inst $root]
 }
 
 # CLOCK TREES
@@ -39,8 +45,8 @@ clock_tree_with_skew_limit 30 -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # MACROS ON THE REGISTER TREE
-# The two clock pins of a macro (25 fF each) load a net like a hundred flops, so each macro gets a buffer of its own,
-# of the kind of the nearest leaf buffer and on that buffer's input net. The macro then sits at the flops' depth.
+# A macro's clock gate takes the place of a leaf buffer: it goes on the input net of the leaf buffer nearest to the
+# macro's clock pin, so the macro is clocked at the flops' depth.
 proc leaf_buffers {net} {
     set leaves {}
     set pending [list $net]
@@ -62,9 +68,9 @@ proc leaf_buffers {net} {
     return $leaves
 }
 set dbu [$block getDbUnitsPerMicron]
-foreach item $macro_clocks {
-    lassign $item macro root
-    lassign [[$macro findITerm wclk] getAvgXY] found pin_x pin_y
+foreach item $macro_gates {
+    lassign $item gate macro pin root
+    lassign [[$macro findITerm $pin] getAvgXY] found pin_x pin_y
     set nearest ""
     foreach leaf [leaf_buffers [$block findNet $root]] {
         lassign [$leaf getLocation] x y
@@ -74,22 +80,10 @@ foreach item $macro_clocks {
             set best $distance
         }
     }
-    # Buffer and net need names of their own, since a flat netlist reader refuses an instance named like a net.
-    set name [string map {\\ {} [ _ ] _ . _} [$macro getName]]_clock
-    set buffer [odb::dbInst_create $block [$nearest getMaster] ${name}_buffer]
-    set net [odb::dbNet_create $block $name]
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    foreach pin {wclk rclk} {
-        [$macro findITerm $pin] connect $net
-    }
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    puts [format "CLOCK %s on %s beside %s, %.1f um away" [$macro getName] $name [$nearest getName] \
-        [expr {double($best) / $dbu}]]
+    [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
+    puts [format "CLOCK %s/%s through %s beside %s, %.1f um away" [$macro getName] $pin [$gate getName] \
+        [$nearest getName] [expr {double($best) / $dbu}]]
 }
-global_connect
-detailed_placement
 
 # CONSTRAINTS AFTER THE TREE
 # Reading the constraints again with the tree built propagates the clocks and moves the port budgets to the mean
