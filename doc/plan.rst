@@ -305,8 +305,13 @@ A lane takes one pair or one end marker a cycle and has a fixed latency. Its
 stages follow the Arithmetic section: circle build of both tracks, the
 separation and the squares, the tangency test (which clears the pair's valid
 bit), the reciprocal square root, the conversion point and the photon
-direction. Each stage group has its own clock gate. Lanes never stall on
-their own; the block's stall freezes every stage.
+direction. Each stage's data registers have their own clock gate, opened
+only when the stage that feeds it holds a pair or an end marker and the block
+is not stalled; the labels (event, sector, ranks) load behind a pair or a
+marker, and the valid and marker bits load on every cycle without a stall.
+The pointing unit gates its stages in the same way, behind a candidate or a
+trailer. Lanes never stall on their own; the block's stall freezes every
+stage.
 
 Candidate merge
 ~~~~~~~~~~~~~~~

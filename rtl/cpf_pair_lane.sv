@@ -40,11 +40,11 @@ module cpf_pair_lane (
     localparam int GROUP_STAGES = 4;
     localparam int GROUPS       = (LATENCY + GROUP_STAGES - 1) / GROUP_STAGES;
 
-    // STAGE CLOCKS
+    // CONTROL CLOCKS
     // The gates also run during reset, so that the valid bits clear under a stall.
     logic              stage_enable;
     logic [GROUPS-1:0] group_clk;
-    logic [LATENCY:1]  stage_clk;
+    logic [LATENCY:1]  control_clk;
 
     assign stage_enable = !stall || !rst_n;
 
@@ -57,8 +57,8 @@ module cpf_pair_lane (
         );
     end
 
-    for (genvar k = 1; k <= LATENCY; k++) begin : g_stage_clk
-        assign stage_clk[k] = group_clk[(k - 1) / GROUP_STAGES];
+    for (genvar k = 1; k <= LATENCY; k++) begin : g_control_clk
+        assign control_clk[k] = group_clk[(k - 1) / GROUP_STAGES];
     end
 
     // VALID AND MARKER
@@ -79,7 +79,7 @@ module cpf_pair_lane (
             assign marker_in = g_valid[k-1].marker_q;
         end
 
-        always_ff @(posedge stage_clk[k]) begin
+        always_ff @(posedge control_clk[k]) begin
             if (!rst_n) begin
                 valid_q  <= 1'b0;
                 marker_q <= 1'b0;
@@ -90,7 +90,7 @@ module cpf_pair_lane (
         end
     end
 
-    always_ff @(posedge stage_clk[LATENCY]) begin
+    always_ff @(posedge control_clk[LATENCY]) begin
         if (!rst_n) begin
             out_valid  <= 1'b0;
             out_marker <= 1'b0;
@@ -100,27 +100,62 @@ module cpf_pair_lane (
         end
     end
 
+    // DATA CLOCKS
+    // Stage k loads only behind a pair in stage k - 1, and its labels also behind a marker.
+    // Stage 8 loads behind every tested pair, to keep the compare of the test out of the gate enable.
+    logic [LATENCY:1] data_enable, label_enable;
+    logic [LATENCY:1] data_clk, label_clk;
+
+    assign data_enable[1]  = in_valid && !stall;
+    assign label_enable[1] = (in_valid || in_marker) && !stall;
+
+    for (genvar k = 2; k <= LATENCY; k++) begin : g_enable
+        assign data_enable[k]  = g_valid[k-1].valid_q && !stall;
+        assign label_enable[k] = (g_valid[k-1].valid_q || g_valid[k-1].marker_q) && !stall;
+    end
+
+    for (genvar k = 1; k <= LATENCY; k++) begin : g_stage_gate
+        cpf_clock_gate u_data_gate (
+            .clk         (clk),
+            .enable      (data_enable[k]),
+            .test_enable (scan_en),
+            .gated_clk   (data_clk[k])
+        );
+
+        cpf_clock_gate u_label_gate (
+            .clk         (clk),
+            .enable      (label_enable[k]),
+            .test_enable (scan_en),
+            .gated_clk   (label_clk[k])
+        );
+    end
+
     // CARRIED FIELDS
-    localparam int CARRY_WIDTH = 84;
+    // Event, sector and ranks also travel with markers, the track fields only with pairs.
+    logic [LATENCY-1:0][11:0] labels;
+    logic [LATENCY-1:0][71:0] track_fields;
 
-    logic [LATENCY-1:0][CARRY_WIDTH-1:0] carried;
+    cpf_stage_delay #(.WIDTH(12), .DEPTH(LATENCY)) u_labels (
+        .stage_clk (label_clk),
+        .d         ({in_event, in_sector, in_pos_rank, in_neg_rank}),
+        .taps      (labels)
+    );
 
-    cpf_stage_delay #(.WIDTH(CARRY_WIDTH), .DEPTH(LATENCY)) u_carried (
-        .stage_clk (stage_clk),
-        .d         ({in_event, in_sector, in_pos_rank, in_neg_rank,
-                     in_track_a[23:12], in_track_b[23:12], in_track_a[11:0], in_track_b[11:0],
+    cpf_stage_delay #(.WIDTH(72), .DEPTH(LATENCY)) u_track_fields (
+        .stage_clk (data_clk),
+        .d         ({in_track_a[23:12], in_track_b[23:12], in_track_a[11:0], in_track_b[11:0],
                      in_track_a[48:37], in_track_b[48:37]}),
-        .taps      (carried)
+        .taps      (track_fields)
     );
 
     // taps are numbered from stage 1
     logic event_5, event_7;
 
-    assign event_5 = carried[4][83];
-    assign event_7 = carried[6][83];
+    assign event_5 = labels[4][11];
+    assign event_7 = labels[6][11];
 
-    assign {out_event, out_sector, out_pos_rank, out_neg_rank, out_z0_a, out_z0_b,
-            out_tanl_a, out_tanl_b, out_phi_a, out_phi_b} = carried[LATENCY-1];
+    assign {out_event, out_sector, out_pos_rank, out_neg_rank} = labels[LATENCY-1];
+    assign {out_z0_a, out_z0_b, out_tanl_a, out_tanl_b, out_phi_a, out_phi_b} = track_fields[LATENCY-1];
 
     // CIRCLES
     logic [14:0]        r1_a, r1_b;
@@ -132,7 +167,7 @@ module cpf_pair_lane (
     logic signed [12:0] d_cos_a, d_cos_b;
 
     cpf_lane_circle u_circle_a (
-        .stage_clk (stage_clk[4:1]),
+        .stage_clk (data_clk[4:1]),
         .track     (in_track_a),
         .r1        (r1_a),
         .shift     (shift_a),
@@ -144,7 +179,7 @@ module cpf_pair_lane (
     );
 
     cpf_lane_circle u_circle_b (
-        .stage_clk (stage_clk[4:1]),
+        .stage_clk (data_clk[4:1]),
         .track     (in_track_b),
         .r1        (r1_b),
         .shift     (shift_b),
@@ -163,7 +198,7 @@ module cpf_pair_lane (
     logic signed [27:0] dy_7;
 
     cpf_lane_tangency u_tangency (
-        .stage_clk  (stage_clk[7:5]),
+        .stage_clk  (data_clk[7:5]),
         .r1_a       (r1_a),
         .shift_a    (shift_a),
         .negative_a (negative_a),
@@ -193,7 +228,7 @@ module cpf_pair_lane (
     logic signed [17:0] dxs_16, dys_16;
 
     cpf_lane_rsqrt u_rsqrt (
-        .stage_clk (stage_clk[16:8]),
+        .stage_clk (data_clk[16:8]),
         .d2        (d2_7),
         .dx        (dx_7),
         .dy        (dy_7),
@@ -208,18 +243,18 @@ module cpf_pair_lane (
     logic [3:0]        shift_a_18;
 
     cpf_stage_delay #(.WIDTH(38), .DEPTH(13)) u_radius_ride (
-        .stage_clk (stage_clk[17:5]),
+        .stage_clk (data_clk[17:5]),
         .d         ({r1_a, shift_a, r1_b, shift_b}),
         .taps      (radius_taps)
     );
 
     cpf_stage_delay #(.WIDTH(52), .DEPTH(13)) u_centre_ride (
-        .stage_clk (stage_clk[18:6]),
+        .stage_clk (data_clk[18:6]),
         .d         ({xa_5, ya_5}),
         .taps      (centre_taps)
     );
 
-    always_ff @(posedge stage_clk[18]) shift_a_18 <= radius_taps[12][22:19];
+    always_ff @(posedge data_clk[18]) shift_a_18 <= radius_taps[12][22:19];
 
     logic [14:0]        r1_a_17, r1_b_17;
     logic [3:0]         shift_a_17, shift_b_17;
@@ -231,7 +266,7 @@ module cpf_pair_lane (
 
     // CONVERSION POINT AND MOMENTUM
     cpf_lane_point u_point (
-        .stage_clk (stage_clk[19:17]),
+        .stage_clk (data_clk[19:17]),
         .y         (y_16),
         .dxs       (dxs_16),
         .dys       (dys_16),
@@ -247,11 +282,11 @@ module cpf_pair_lane (
 
     logic signed [11:0] tanl_a_18, tanl_b_18;
 
-    assign tanl_a_18 = carried[17][47:36];
-    assign tanl_b_18 = carried[17][35:24];
+    assign tanl_a_18 = track_fields[17][47:36];
+    assign tanl_b_18 = track_fields[17][35:24];
 
     cpf_lane_momentum u_momentum (
-        .stage_clk (stage_clk[19:18]),
+        .stage_clk (data_clk[19:18]),
         .r1_a      (r1_a_17),
         .shift_a   (shift_a_17),
         .r1_b      (r1_b_17),

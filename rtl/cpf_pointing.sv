@@ -54,12 +54,25 @@ module cpf_pointing (
         end
     end
 
-    // CARRIED FIELDS
-    // The unit never stalls, so its stages run on the free clock.
-    logic [LATENCY-1:0]       stage_clk;
-    logic [LATENCY-1:0][11:0] labels;   // event, sector, ranks
+    // STAGE CLOCKS
+    // Stage k loads only behind a candidate or a trailer in stage k - 1.
+    // A trailer needs its event bit and the cleared word.
+    logic [LATENCY-1:0] stage_enable;
+    logic [LATENCY-1:0] stage_clk;      // stage k on bit k - 1
 
-    assign stage_clk = {LATENCY{clk}};
+    assign stage_enable = {valid_q | trailer_q, in_valid || in_trailer};
+
+    for (genvar k = 0; k < LATENCY; k++) begin : g_stage_gate
+        cpf_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (stage_enable[k]),
+            .test_enable (scan_en),
+            .gated_clk   (stage_clk[k])
+        );
+    end
+
+    // CARRIED FIELDS
+    logic [LATENCY-1:0][11:0] labels;   // event, sector, ranks
 
     cpf_stage_delay #(.WIDTH(12), .DEPTH(LATENCY)) u_labels (
         .stage_clk (stage_clk),
@@ -156,7 +169,7 @@ module cpf_pointing (
 
     logic signed [27:0] beam_low_1, beam_high_1, miss_low_1, miss_high_1;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[0]) begin
         beam_low_1  <= beam_low;
         beam_high_1 <= beam_high;
         miss_low_1  <= miss_low;
@@ -181,7 +194,7 @@ module cpf_pointing (
     assign miss     = miss_sum[36:16];
     assign miss_max = event_1 ? miss_max_slot1 : miss_max_slot0;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[1]) begin
         beam_2      <= saturate18(beam_sum[36:16]);
         miss_over_2 <= (miss > $signed({5'b0, miss_max})) || (miss < -$signed({5'b0, miss_max}));
     end
@@ -197,10 +210,8 @@ module cpf_pointing (
     // STAGE 3: Q PRODUCT
     logic signed [35:0] q_3, q_4;
 
-    always_ff @(posedge clk) begin
-        q_3 <= $signed(pz_ride[1]) * beam_2;
-        q_4 <= q_3;
-    end
+    always_ff @(posedge stage_clk[2]) q_3 <= $signed(pz_ride[1]) * beam_2;
+    always_ff @(posedge stage_clk[3]) q_4 <= q_3;
 
     // STAGE 4: PATH LENGTHS TO THE CONVERSION POINT
     // xs cosq = (xs << 15) - xs (32768 - cosq)
@@ -218,7 +229,7 @@ module cpf_pointing (
     assign path_a_sum   = (34'(xs_3) <<< 15) - 34'(xc_a) + 34'(ys_a);
     assign path_b_sum   = (34'(xs_3) <<< 15) - 34'(xc_b) + 34'(ys_b);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[3]) begin
         path_a_4 <= saturate18(21'($signed(path_a_sum[33:15])));
         path_b_4 <= saturate18(21'($signed(path_b_sum[33:15])));
     end
@@ -232,7 +243,7 @@ module cpf_pointing (
     assign za_product = tanl_a_4 * path_a_4;
     assign zb_product = tanl_b_4 * path_b_4;
 
-    always_ff @(posedge clk)
+    always_ff @(posedge stage_clk[4])
         zsum_5 <= 16'(z0_a_4) + 16'(z0_b_4) + 16'($signed(za_product[29:15])) + 16'($signed(zb_product[29:15]));
 
     // STAGE 5: OFFSETS OF THE VERTEX WINDOW
@@ -244,7 +255,7 @@ module cpf_pointing (
     assign z_window       = event_4 ? z_window_slot1 : z_window_slot0;
     assign window_product = z_window * pt_ride[3];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[4]) begin
         lower_offset_5 <= 40'(q_4) + $signed({7'b0, window_product, 5'b0}) - 40'sd31;
         upper_offset_5 <= 40'(q_4) - $signed({7'b0, window_product, 5'b0});
     end
@@ -265,7 +276,7 @@ module cpf_pointing (
     assign lower_sum  = (40'(zp_product) <<< 4) - lower_offset_5;
     assign upper_sum  = (40'(zp_product) <<< 4) - upper_offset_5;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[5]) begin
         lower_6 <= clamp29(lower_sum[39:5]);
         upper_6 <= clamp29(upper_sum[39:5]);
     end
@@ -278,7 +289,7 @@ module cpf_pointing (
     assign zsum_magnitude = zsum_5[15] ? 16'(-zsum_5) : zsum_5;
     assign zsum_rounded   = (zsum_magnitude + 16'd1) >> 1;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[5]) begin
         if (!zsum_5[15] && zsum_rounded > 16'd2047) zconv_6 <= 12'd2047;
         else if (zsum_5[15] && zsum_rounded > 16'd2048) zconv_6 <= 12'h800;
         else zconv_6 <= zsum_5[15] ? 12'(-zsum_rounded) : zsum_rounded[11:0];
@@ -308,7 +319,7 @@ module cpf_pointing (
 
     logic [44:0] word;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[6]) begin
         if (trailer_q[LATENCY-1]) word <= '0;
         else word <= {nonpoint, hit ? vertex : 3'd0, labels_6[10:0], zconv_6, conv_ride[5]};
     end
