@@ -131,7 +131,10 @@ global placement the flops are stitched by location:
   place of the tie cell.
 
 The scan flops have QN only, so every chain inverts at each flop. The design
-is then placed again from scratch, timing driven.
+is then placed again from scratch, timing driven. Once the clock trees stand,
+the chains are stitched again by clock leaf (see Clock tree): the stitch by
+location only serves placement and the equivalence proof on the placed
+netlist.
 
 Clock tree
 ----------
@@ -144,15 +147,24 @@ macros' single typical view serves both.
   ``test_mode``, so their port buffers are inserted by hand and their nets
   are buffered by a repair that includes constant ports. ``scan_en`` then
   reaches every flop and clock gate through a buffer tree.
-- The macros' clock pins are taken off ``clk`` before the tree is built,
-  because the tree builder would otherwise give them a tree of their own,
-  clocked well before their flops. After the tree, each macro gets a buffer
-  of the same kind as the nearest leaf buffer, driven from that leaf
-  buffer's input net. Its two clock pins (25 fF each) would load a leaf like
-  a hundred flops.
+- Each macro port is clocked through a clock gate of its own, opened only
+  when the port is used. The gates' clock pins are taken off ``clk`` before
+  the tree is built, because the tree builder would otherwise give them a
+  tree of their own, clocked well before their flops. After the tree, each
+  gate is driven from the input net of the leaf buffer nearest to its macro,
+  so it takes the place of a leaf buffer at the flops' depth. A macro's two
+  clock pins (25 fF each) would load a leaf like a hundred flops.
 - One tree is built for ``clk`` from its pin at the middle of the south edge
   and one for ``cfg_clk``, in LVT buffers, with skew bounded at 30 ps. Clock
   wires are estimated with the M5 values, and they are routed on M4 to M7.
+- The scan chains are then stitched again by clock leaf. A walk goes down
+  each tree from its port through buffers and clock gates, nearest branch
+  first, and lists the flops of each leaf net in nearest-neighbour order;
+  the ``clk`` list is cut into chains 0 to 6 of equal length and the
+  ``cfg_clk`` list forms chain 7. Most links then join two flops on one leaf
+  net, and consecutive leaves share their clock path down to a common
+  parent. A synchronizer's first stage never ends a chain: the last other
+  flop moves behind it. Buffers left without a load by the old links are removed.
 - The constraints are then read again with the tree built, which propagates
   the clocks and moves the port delays to the mean clock arrival at the
   registers.
@@ -162,8 +174,9 @@ macros' single typical view serves both.
   loaded for a second hold repair, because only they time the reset pins
   straight into the flops.
 
-Most hold cells sit on scan links. The chains are stitched by location before
-the tree exists, so neighbours in a chain often hang on different leaves.
+Before the stitch by clock leaf, most hold cells sat on scan links, because
+neighbours in a chain stitched by location hang on different leaves; the
+record of run 13 gives the counts before and after.
 
 Routing
 -------

@@ -20,7 +20,8 @@ Variable            Default                          Use
 ==================  ===============================  ======================================
 ``CHECKS_NETLIST``  ``build/flow/layout/place.v``    scan chains, scan shift, netlist reset
 ``CHECKS_DEF``      ``build/flow/layout/place.def``  SLVT share
-``STITCH_LOG``      ``build/flow/logs/place.log``    stitched chain lengths and end flops
+``STITCH_LOG``      ``build/flow/logs/cts.log``      stitched chain lengths and end flops
+                    (``place.log`` with ``place.v``)
 ``RESET_X_RTL``     the RTL that design.json lists   RTL reset
 ==================  ===============================  ======================================
 

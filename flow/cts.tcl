@@ -85,6 +85,149 @@ foreach item $macro_gates {
         [$nearest getName] [expr {double($best) / $dbu}]]
 }
 
+# SCAN CHAINS BY CLOCK LEAF
+# The chains are stitched again, leaf by leaf, so that most links join two flops on one leaf net and need no hold
+# cell. The walk goes down the tree through buffers and clock gates, nearest branch first, so that consecutive leaves
+# also share their clock path down to a common parent and the derates on that part are credited back.
+proc nearest {insts x y} {
+    set best 0
+    for {set index 0} {$index < [llength $insts]} {incr index} {
+        lassign [[lindex $insts $index] getLocation] inst_x inst_y
+        set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+        if {$index == 0 || $distance < $shortest} {
+            set best $index
+            set shortest $distance
+        }
+    }
+    return $best
+}
+proc leaf_order {net x y} {
+    set flops {}
+    set branches {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend flops $inst
+        } elseif {[regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+            lappend branches $inst
+        }
+    }
+    set order {}
+    while {[llength $flops]} {
+        set index [nearest $flops $x $y]
+        lappend order [lindex $flops $index]
+        lassign [[lindex $flops $index] getLocation] x y
+        set flops [lreplace $flops $index $index]
+    }
+    while {[llength $branches]} {
+        set index [nearest $branches $x $y]
+        set below [leaf_order [[[lindex $branches $index] getFirstOutput] getNet] $x $y]
+        set branches [lreplace $branches $index $index]
+        if {[llength $below]} {
+            lappend order {*}$below
+            lassign [[lindex $below end] getLocation] x y
+        }
+    }
+    return $order
+}
+
+set ordered {}
+foreach port {clk cfg_clk} {
+    set bterm [$block findBTerm $port]
+    lassign [$bterm getFirstPinLocation] found x y
+    lappend ordered [leaf_order [$bterm getNet] $x $y]
+}
+lassign $ordered core_flops register_flops
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+set reached [expr {[llength $core_flops] + [llength $register_flops]}]
+if {$reached != $scan_flops} {
+    error "the clock trees reach $reached of $scan_flops scan flops"
+}
+
+set core_chains 7
+set per_chain [expr {int(ceil(double([llength $core_flops]) / $core_chains))}]
+set chains {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    lappend chains [lrange $core_flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+}
+lappend chains $register_flops
+
+# Chain ends, found before any link is taken apart
+set chain_inputs {}
+set chain_outputs {}
+foreach chain {0 1 2 3 4 5 6 7} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set net [[[[lindex $loads 0] getInst] getFirstOutput] getNet]
+    }
+    lappend chain_inputs $net
+
+    # The buffer that takes the chain is the first one back from the port whose input has other loads.
+    set buffer [[[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput] getInst]
+    while 1 {
+        set input [[$buffer findITerm A] getNet]
+        set driver [$input getFirstOutput]
+        if {[$input getITermCount] != 2 || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set buffer [$driver getInst]
+    }
+    lappend chain_outputs $buffer
+}
+
+# Old links
+set old_nets {}
+foreach inst [concat $core_flops $register_flops] {
+    lappend old_nets [[[$inst findITerm SI] getNet] getName]
+    [$inst findITerm SI] disconnect
+}
+foreach buffer $chain_outputs {
+    lappend old_nets [[[$buffer findITerm A] getNet] getName]
+    [$buffer findITerm A] disconnect
+}
+
+foreach members $chains chain {0 1 2 3 4 5 6 7} input $chain_inputs buffer $chain_outputs {
+    # A chain never ends on a synchronizer's first stage, whose output may still be settling at the scan output.
+    set last [expr {[llength $members] - 1}]
+    while {[string match *stage1* [[lindex $members $last] getName]]} {
+        incr last -1
+    }
+    set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+
+    set previous $input
+    foreach inst $members {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+    [$buffer findITerm A] connect $previous
+    puts "SCAN chain $chain: [llength $members] flops, [[lindex $members 0] getName] to [[lindex $members end] getName]"
+}
+
+# Buffers and inverters left without a load from the old links
+# Nets go by name here, because one net can come up twice and is destroyed the first time.
+set removed 0
+while {[llength $old_nets]} {
+    set old_nets [lassign $old_nets name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getBTermCount] > 0} continue
+    set driver [$net getFirstOutput]
+    if {[$net getITermCount] > ($driver ne "NULL")} continue
+    if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+        lappend old_nets [[[$inst findITerm A] getNet] getName]
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+    odb::dbNet_destroy $net
+}
+puts "SCAN old links: $removed buffers and inverters removed"
+
 # CONSTRAINTS AFTER THE TREE
 # Reading the constraints again with the tree built propagates the clocks and moves the port budgets to the mean
 # arrival at the registers.

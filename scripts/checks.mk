@@ -6,7 +6,8 @@ include tools/checks.mk
 CHECKS_DIR := build/checks
 CHECKS_NETLIST ?= $(LAYOUT_RESULTS)/place.v
 CHECKS_DEF ?= $(LAYOUT_RESULTS)/place.def
-STITCH_LOG ?= $(LOGS)/place.log
+# The chains are stitched again by clock leaf at the clock tree, so only the placed netlist keeps the order of place.log.
+STITCH_LOG ?= $(if $(filter %/place.v,$(CHECKS_NETLIST)),$(LOGS)/place.log,$(LOGS)/cts.log)
 RESET_X_RTL ?= $(RTL_FILES)
 SLVT_CAP_PCT := 32
 CHECK_TIMEOUT := 600
