@@ -1,5 +1,8 @@
+import argparse
+import difflib
 import re
 import sys
+import tomllib
 
 PITCH = 50.0  # um between two sites of one supply
 PAD = 16.0  # um, side of the bump pad over the straps
@@ -13,8 +16,13 @@ def inside(polygon, x, y):
     return crossings % 2 == 1
 
 
+parser = argparse.ArgumentParser()
+parser.add_argument("def_file", help="routed DEF")
+parser.add_argument("--compare", metavar="CONFIG", help="sign-off configuration whose [power] sources must equal the sites")
+arguments = parser.parse_args()
+
 # READ THE DEF
-text = open(sys.argv[1]).read()
+text = open(arguments.def_file).read()
 units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.MULTILINE).group(1))
 die_area = re.search(r"^DIEAREA (.*?);", text, re.MULTILINE).group(1)
 die = [(float(x) / units, float(y) / units) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die_area)]
@@ -35,7 +43,7 @@ for net_text in re.split(r"^\s*- ", special, flags=re.MULTILINE)[1:]:
         straps[net].append((float(x) / units, float(width) / units, low / units, high / units))
 for net, found in straps.items():
     if not found:
-        sys.exit(f"no M9 straps of {net} in {sys.argv[1]}")
+        sys.exit(f"no M9 straps of {net} in {arguments.def_file}")
 
 # BUMP SITES
 # Rows of sites every 50 um, with VDD and VSS alternating every 25 um along a row. A site counts only over the L.
@@ -59,10 +67,30 @@ while row < height:
         net_index += 1
     row += PITCH
 
+
+def listing(points):
+    return [f'    ["{layer}", {x:.3f}, {y:.3f}],' for layer, x, y in points]
+
+
+built = {net: listing(("M9", x, y) for x, y in sources[net]) for net in ("VDD", "VSS")}
+
 # TOML
+if not arguments.compare:
+    for net in ("VDD", "VSS"):
+        print(f"# {sites[net]} sites of {net}, {len(sources[net])} points on its straps")
+        print(f"sources.{net} = [", *built[net], "]", sep="\n")
+    sys.exit(0)
+
+# AGAINST THE CONFIGURATION
+with open(arguments.compare, "rb") as handle:
+    committed = tomllib.load(handle).get("power", {}).get("sources", {})
+difference = []
 for net in ("VDD", "VSS"):
-    print(f"# {sites[net]} sites of {net}, {len(sources[net])} points on its straps")
-    print(f"sources.{net} = [")
-    for x, y in sources[net]:
-        print(f'    ["M9", {x:.3f}, {y:.3f}],')
-    print("]")
+    difference += difflib.unified_diff(listing(committed.get(net, [])), built[net], f"{arguments.compare} sources.{net}",
+                                       f"{arguments.def_file} sources.{net}", lineterm="")
+counts = f"{len(sources['VDD'])} VDD and {len(sources['VSS'])} VSS points"
+if difference:
+    print(*difference, sep="\n")
+    print(f"FAIL feed_points: {counts} from the DEF differ from [power] in {arguments.compare} (make bumps prints them)")
+    sys.exit(1)
+print(f"PASS feed_points: {counts} from the DEF, as in [power] of {arguments.compare}")

@@ -134,7 +134,7 @@ FINAL_VIEWS := $(addprefix $(FINAL)/$(TOP),.def .v .sdc .lef .gds _ss.lib _ff.li
 GDS_TOOL = taskset -c $(CPUS) klayout -zz -r flow/gds.py
 KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 
-.PHONY: final views picture bumps
+.PHONY: final views picture bumps check-bumps
 final views: $(FINAL_VIEWS)
 picture: $(FINAL)/$(TOP).png
 
@@ -163,6 +163,10 @@ $(FINAL)/$(TOP).png: $(FINAL)/$(TOP).def flow/picture.tcl
 bumps: $(LAYOUT_RESULTS)/route.def
 	python3 flow/bump_sites.py $(LAYOUT_RESULTS)/route.def
 
+# The committed [power] sources against the sites of the final DEF, which the drop analysis reads.
+check-bumps: $(FINAL)/$(TOP).def
+	@python3 flow/bump_sites.py $(FINAL)/$(TOP).def --compare $(SIGNOFF_CONFIG)
+
 # CHECKS
 check: check-flow check-floorplan
 
@@ -170,9 +174,14 @@ check-flow: $(LAYOUT_RESULTS)/place.def
 	$(OPEN_LAYOUT_TOOL) flow/check.tcl > $(LOGS)/check_flow.log 2>&1 || { grep -E "^CHECK" $(LOGS)/check_flow.log; exit 1; }
 	@grep -E "^CHECK" $(LOGS)/check_flow.log
 
-check-floorplan: $(LAYOUT_RESULTS)/place.def
-	@for stage in floorplan place; do \
-	    CHECK_STAGE=$$stage CHECK_DEF=$(LAYOUT_RESULTS)/$$stage.def $(OPEN_LAYOUT_TOOL) scripts/check_floorplan.tcl \
+# FLOORPLAN_STAGES adds final for the final DEF, which make signoff checks as well.
+FLOORPLAN_STAGES ?= floorplan place
+floorplan_def = $(if $(filter final,$(1)),$(FINAL)/$(TOP).def,$(LAYOUT_RESULTS)/$(1).def)
+
+check-floorplan: $(foreach stage,$(FLOORPLAN_STAGES),$(call floorplan_def,$(stage)))
+	@for stage in $(FLOORPLAN_STAGES); do \
+	    if [ $$stage = final ]; then def=$(FINAL)/$(TOP).def; else def=$(LAYOUT_RESULTS)/$$stage.def; fi; \
+	    CHECK_STAGE=$$stage CHECK_DEF=$$def $(OPEN_LAYOUT_TOOL) scripts/check_floorplan.tcl \
 	        > $(LOGS)/check_$$stage.log 2>&1; status=$$?; \
 	    grep -E "^(PASS|FAIL)" $(LOGS)/check_$$stage.log; \
 	    test $$status -eq 0 || exit 1; \

@@ -47,7 +47,8 @@ set cell_area 0.0
 set quadrants {nw 0.0 sw 0.0 se 0.0}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match TAPCELL* [$master getName]]} continue
+    # Taps, fillers and decaps are physical-only: the final layout fills every free site with them.
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
     set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
     set cell_area [expr {$cell_area + $area}]
     if {[$inst getPlacementStatus] eq "NONE"} continue
@@ -174,16 +175,32 @@ foreach bterm [$block getBTerms] {
     set level [[[ord::get_db_tech] findLayer [lindex $place 4]] getRoutingLevel]
     if {$level < 2 || $level > 7} { lappend high "[$bterm getName] on [lindex $place 4]" }
 }
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach layer [lmap shape [$wire getShapes] { [$shape getTechLayer] getName }] {
-        if {[[[ord::get_db_tech] findLayer $layer] getRoutingLevel] > 7} { lappend high "[$net getName] on $layer"; break }
+# Signal wires are read from the DEF's NETS section: each routed segment starts with ROUTED or NEW and its layer.
+set handle [open $def_file]
+set def_text [read $handle]
+close $handle
+set nets_start [string first "\nNETS " $def_text]
+set nets_end [string first "\nEND NETS" $def_text]
+if {$nets_start < 0 || $nets_end < $nets_start} {
+    verdict routing_layers 0 "no NETS section in $def_file"
+} else {
+    set name ""
+    set segments 0
+    foreach line [split [string range $def_text $nets_start $nets_end] "\n"] {
+        if {[regexp {^\s*-\s+(\S+)} $line -> found_name]} { set name $found_name }
+        foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW)\s+(\S+)} $line] {
+            incr segments
+            set found [[ord::get_db_tech] findLayer $layer]
+            if {$found eq "NULL" || [$found getRoutingLevel] > 7} { lappend high "$name on $layer" }
+        }
     }
+    unset def_text
+    set high_detail "$segments routed segments read"
 }
-verdict routing_layers [expr {$::env(ROUTING_LAYERS) eq "M2-M7" && ![llength $high]}] \
-    "flow setting $::env(ROUTING_LAYERS)[expr {[llength $high] ? ", above M7: [join [lrange $high 0 4] {; }]" : ", no signal pin or wire outside it"}]"
+if {[info exists high_detail]} {
+    verdict routing_layers [expr {$::env(ROUTING_LAYERS) eq "M2-M7" && ![llength $high]}] \
+        "flow setting $::env(ROUTING_LAYERS), $high_detail[expr {[llength $high] ? ", above M7: [join [lrange $high 0 4] {; }]" : ", no signal pin or wire outside it"}]"
+}
 
 # SCAN CHAINS
 proc clock_source {net} {
@@ -223,7 +240,7 @@ proc next_link {net} {
     }
     return {}
 }
-if {$stage eq "place"} {
+if {$stage in {place final}} {
     set scan_flops 0
     foreach inst [$block getInsts] {
         if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
