@@ -32,7 +32,7 @@ early: $(LAYOUT_RESULTS)/place.def
 
 # SIGN-OFF
 # The stages that the sign-off reads, each rerun where its content stamp changed. An ECO stage is added here.
-SIGNOFF_LAYOUT := synth floorplan place cts global_route route final views
+SIGNOFF_LAYOUT := synth floorplan place cts global_route route handoff
 SIGNOFF_ARGS ?=
 SIGNOFF_FAILURES := $(SIGNOFF_OUT)/failures
 FINAL_CHECK_INPUTS := CHECKS_NETLIST=$(FINAL)/$(TOP).v CHECKS_DEF=$(FINAL)/$(TOP).def STITCH_LOG=$(LOGS)/cts.log

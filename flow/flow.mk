@@ -46,6 +46,8 @@ PLACE_SCRIPTS := flow/setup.tcl flow/timing.tcl flow/place.tcl flow/scan_stitch.
 CTS_SCRIPTS := $(LAYOUT_HOOKS) flow/setup.tcl flow/timing.tcl flow/report.tcl flow/cts.tcl
 GLOBAL_ROUTE_SCRIPTS := $(LAYOUT_HOOKS) flow/setup.tcl flow/timing.tcl flow/report.tcl flow/global_route.tcl
 ROUTE_SCRIPTS := $(LAYOUT_HOOKS) flow/setup.tcl flow/timing.tcl flow/report.tcl flow/route.tcl
+HANDOFF_SCRIPTS := flow/gds.py flow/views.tcl flow/abstract.py flow/handoff_sdc.py flow/timing_model.tcl flow/picture.tcl \
+    $(wildcard flow/readback_*)
 FINAL_SCRIPTS := $(LAYOUT_HOOKS) flow/setup.tcl flow/timing.tcl flow/report.tcl flow/final.tcl flow/views.tcl flow/gds.py
 
 # CONTENT STAMPS
@@ -76,6 +78,9 @@ $(FLOW_BUILD)/stamps/route: $(LAYOUT_RESULTS)/global_route.def FORCE
 
 $(FLOW_BUILD)/stamps/final: $(LAYOUT_RESULTS)/route.def FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(KLAYOUT_VERSION),$(LAYOUT_RESULTS)/route.def $(CONSTRAINTS) $(FINAL_SCRIPTS))
+
+$(FLOW_BUILD)/stamps/handoff: FORCE
+	$(call stamp,$(KLAYOUT_VERSION),$(HANDOFF_SCRIPTS))
 
 FORCE:
 
@@ -123,40 +128,101 @@ $(LAYOUT_RESULTS)/route.def: $(FLOW_BUILD)/stamps/route
 	@grep -E "^STAGE|^Design area|^ROUTE" $(LOGS)/route.log
 
 # FINAL VIEWS
-# Everything that is handed off is written under build/, and nothing is copied into the repository.
+# Everything that is handed off is written under build/, and nothing is copied into the repository. Each view is read
+# back in its own recipe by the tool that consumes it, and a view that fails its read-back is deleted.
 FINAL := $(FLOW_BUILD)/final
 export FLOW_FINAL := $(FINAL)
 LEF_FILES := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
     asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef fakeregfile_32x46.lef)
 CELL_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 export FLOW_LEFS := $(LEF_FILES)
-FINAL_VIEWS := $(addprefix $(FINAL)/$(TOP),.def .v .sdc .lef .gds _ss.lib _ff.lib _ss.spef _ff.spef)
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := ss ff
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(FINAL)/$(TOP)_$(mode)_$(corner).sdc))
+HANDOFF_LIB := $(HANDOFF_SDC:.sdc=.lib)
+FINAL_VIEWS := $(addprefix $(FINAL)/$(TOP),.def .v .lef .gds _ss.spef _ff.spef) $(HANDOFF_SDC) $(HANDOFF_LIB)
 GDS_TOOL = taskset -c $(CPUS) klayout -zz -r flow/gds.py
 KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
+READBACK_TIMER = taskset -c $(CPUS) sta -no_splash -exit
+READBACK_GDS_TOOL = taskset -c $(CPUS) klayout -zz -r flow/readback_gds.py
+corner_name = $(if $(filter ss,$(1)),slow,fast)
+corner_libs = $(if $(filter ss,$(1)),$(SYNTH_LIBS),$(FAST_LIBS))
+# A view named MODE_CORNER, as func_ss
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
 
-.PHONY: final views picture bumps check-bumps
-final views: $(FINAL_VIEWS)
+# A view passes its read-back only on a zero exit and its PASS line, with no warning or error of the reading tool
+# after the line READBACK START. $(1) view, $(2) log, $(3) files deleted on a failure
+define readback_verdict
+	status=$$?; line=$$(grep -E '^(PASS|FAIL) $(1):' $(2) | tail -n 1); \
+	warning=$$(sed -n '/^READBACK START/,$$p' $(2) | grep -m 1 -iE '^\[?(warning|error)'); \
+	if [ -n "$$warning" ]; then echo "FAIL $(1): $$warning (see $(2))"; rm -f $(3); exit 1; \
+	elif [ $$status -eq 0 ] && [ "$${line%% *}" = PASS ]; then echo "$$line"; \
+	elif [ "$${line%% *}" = FAIL ]; then echo "$$line (see $(2))"; rm -f $(3); exit 1; \
+	else echo "FAIL $(1): exit $$status without a verdict (see $(2))"; rm -f $(3); exit 1; fi
+endef
+
+.PHONY: final views handoff picture bumps check-bumps
+final views handoff: $(FINAL_VIEWS)
 picture: $(FINAL)/$(TOP).png
 
-$(FINAL)/$(TOP).def $(FINAL)/$(TOP).v $(FINAL)/$(TOP).sdc $(FINAL)/$(TOP).lef &: $(FLOW_BUILD)/stamps/final
+# LAYOUT, NETLIST AND ABSTRACT
+$(FINAL)/$(TOP).def $(FINAL)/$(TOP).v $(LAYOUT_RESULTS)/$(TOP)_box.lef &: $(FLOW_BUILD)/stamps/final $(FLOW_BUILD)/stamps/handoff
 	@mkdir -p $(FINAL) $(LOGS)
 	$(call layout_recipe,flow/final.tcl,$(LOGS)/final.log)
+	@READBACK_NETLIST=$(FINAL)/$(TOP).v READBACK_DEF=$(FINAL)/$(TOP).def \
+	    $(READBACK_TIMER) flow/readback_netlist.tcl > $(LOGS)/readback_netlist.log 2>&1; \
+	    $(call readback_verdict,netlist,$(LOGS)/readback_netlist.log,$(FINAL)/$(TOP).v)
 
-$(FINAL)/$(TOP)_ss.lib $(FINAL)/$(TOP)_ss.spef &: $(FINAL)/$(TOP).def
-	VIEW_CORNER=slow VIEW_SUFFIX=ss $(call layout_recipe,flow/views.tcl,$(LOGS)/views_ss.log)
-	@grep -E "^STAGE" $(LOGS)/views_ss.log
-
-$(FINAL)/$(TOP)_ff.lib $(FINAL)/$(TOP)_ff.spef &: $(FINAL)/$(TOP).def
-	VIEW_CORNER=fast VIEW_SUFFIX=ff $(call layout_recipe,flow/views.tcl,$(LOGS)/views_ff.log)
-	@grep -E "^STAGE" $(LOGS)/views_ff.log
+$(FINAL)/$(TOP).lef: $(LAYOUT_RESULTS)/$(TOP)_box.lef $(FINAL)/$(TOP).def $(FLOW_BUILD)/stamps/handoff
+	python3 flow/abstract.py $(LAYOUT_RESULTS)/$(TOP)_box.lef $(FINAL)/$(TOP).def $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $@
+	@READBACK_LEF=$@ READBACK_DEF=$(FINAL)/$(TOP).def \
+	    $(OPEN_LAYOUT_TOOL) -no_init flow/readback_lef.tcl > $(LOGS)/readback_lef.log 2>&1; \
+	    $(call readback_verdict,lef,$(LOGS)/readback_lef.log,$@)
 
 # The fakeregfiles have no layout in the kit, so they stay as their LEF abstracts.
-$(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def flow/gds.py
+$(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def $(FLOW_BUILD)/stamps/handoff
 	$(GDS_TOOL) -rd routed=$(FINAL)/$(TOP).def -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(LEF_FILES)" -rd cells="$(CELL_GDS)" \
 	    -rd allow_empty='fakeregfile_.*' -rd top=$(TOP) -rd out=$@ > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
 	@grep -E "^GDS" $(LOGS)/gds.log
+	@$(READBACK_GDS_TOOL) -rd gds=$@ -rd routed=$(FINAL)/$(TOP).def -rd top=$(TOP) -rd allow_empty='fakeregfile_.*' \
+	    > $(LOGS)/readback_gds.log 2>&1; \
+	    $(call readback_verdict,gds,$(LOGS)/readback_gds.log,$@)
 
-$(FINAL)/$(TOP).png: $(FINAL)/$(TOP).def flow/picture.tcl
+# PARASITICS AND CLOCK ARRIVAL
+# One corner a session: with both loaded, the fast views took the slow corner's clock-to-output.
+$(FINAL)/$(TOP)_%.spef $(FINAL)/$(TOP)_%.arrival: $(FINAL)/$(TOP).def $(FLOW_BUILD)/stamps/handoff
+	VIEW_CORNER=$(call corner_name,$*) VIEW_SUFFIX=$* $(call layout_recipe,flow/views.tcl,$(LOGS)/views_$*.log)
+	@grep -E "^STAGE|^ARRIVAL" $(LOGS)/views_$*.log
+	@READBACK_LIBS="$(call corner_libs,$*)" READBACK_NETLIST=$(FINAL)/$(TOP).v READBACK_SPEF=$(FINAL)/$(TOP)_$*.spef \
+	    $(READBACK_TIMER) flow/readback_spef.tcl > $(LOGS)/readback_spef_$*.log 2>&1; \
+	    $(call readback_verdict,spef,$(LOGS)/readback_spef_$*.log,$(FINAL)/$(TOP)_$*.spef)
+
+# CONSTRAINTS BY MODE AND CORNER
+# The port budgets count from a clock arrival that differs by corner, so each mode has one file for each corner.
+$(FINAL)/$(TOP)_%.sdc: $(FINAL)/$(TOP)_ss.arrival $(FINAL)/$(TOP)_ff.arrival $(CONSTRAINTS) \
+    $(FLOW_BUILD)/stamps/handoff
+	python3 flow/handoff_sdc.py constraints/$(call view_mode,$*).sdc --corner $(call view_corner,$*) \
+	    --arrivals $(FINAL)/$(TOP)_$(call view_corner,$*).arrival --out $@
+	@READBACK_LIBS="$(call corner_libs,$(call view_corner,$*))" READBACK_NETLIST=$(FINAL)/$(TOP).v \
+	    READBACK_SPEF=$(FINAL)/$(TOP)_$(call view_corner,$*).spef READBACK_SDC=$@ \
+	    $(READBACK_TIMER) flow/readback_sdc.tcl > $(LOGS)/readback_sdc_$*.log 2>&1; \
+	    $(call readback_verdict,sdc,$(LOGS)/readback_sdc_$*.log,$@)
+
+# TIMING MODELS
+$(FINAL)/$(TOP)_%.lib: $(FINAL)/$(TOP)_%.sdc $(FLOW_BUILD)/stamps/handoff
+	VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call corner_name,$(call view_corner,$*)) VIEW_SUFFIX=$(call view_corner,$*) \
+	    $(call layout_recipe,flow/timing_model.tcl,$(LOGS)/model_$*.log)
+	@grep -E "^STAGE" $(LOGS)/model_$*.log
+	@READBACK_LIB=$@ READBACK_DEF=$(FINAL)/$(TOP).def $(READBACK_TIMER) flow/readback_liberty.tcl \
+	    > $(LOGS)/readback_liberty_$*.log 2>&1; \
+	    $(call readback_verdict,liberty,$(LOGS)/readback_liberty_$*.log,$@)
+	@echo "READBACK START" > $(LOGS)/readback_yosys_$*.log; \
+	    taskset -c $(CPUS) yosys -p "read_liberty -lib $@" >> $(LOGS)/readback_yosys_$*.log 2>&1 \
+	    && echo "PASS yosys: $(@F) read as a cell library" >> $(LOGS)/readback_yosys_$*.log; \
+	    $(call readback_verdict,yosys,$(LOGS)/readback_yosys_$*.log,$@)
+
+$(FINAL)/$(TOP).png: $(FINAL)/$(TOP).def $(FLOW_BUILD)/stamps/handoff
 	QT_QPA_PLATFORM=offscreen $(OPEN_LAYOUT_TOOL) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 
 # Bump sites for the drop analysis, printed as the [power] sources of the sign-off configuration.

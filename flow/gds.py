@@ -5,12 +5,13 @@ import pya
 
 # READ THE ROUTED DEF
 # The LEF files are given by absolute path, because the technology file would look for them beside the DEF and the
-# vias would then be lost with only a warning.
+# vias would then be lost with only a warning. The block's own abstract lies beside the DEF and must not be read.
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
 lefdef = options.lefdef_config
 lefdef.lef_files = lefs.split()
+lefdef.read_lef_with_def = False
 options.lefdef_config = lefdef
 layout = pya.Layout()
 layout.read(routed, options)

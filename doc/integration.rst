@@ -1,0 +1,330 @@
+Tenorite-CPF integration notes
+==============================
+
+Tenorite-CPF is handed to the chip as a hard block, an L-shaped ASAP7 layout
+with its abstract, netlist, parasitics, constraints and timing models. These
+notes give what the chip team needs to place it, feed it, time it and test
+it. Figures come from the build of commit 97f9ed3 unless a line names a
+sign-off run.
+
+Outline
+-------
+
+The die is the six-corner polygon of the routed DEF. With the origin at the
+south-west corner, its corners are (0, 0), (0, 161.480), (121.122, 161.480),
+(121.122, 80.740), (242.244, 80.740) and (242.244, 0) um. The notch, from
+x = 121.122 to 242.244 um and y = 80.740 to 161.480 um, belongs to the vertex
+finder. The core is the same L, 1.08 um inside the die on every edge. All
+figures here hold for the block placed in R0.
+
+The LEF abstract gives the bounding box as ``SIZE 242.244 BY 161.48`` and
+obstructs M1 to M9, the layers the block draws on, with two rectangles that
+cover the L only, from (0, 0) to (242.244, 80.74) and from (0, 80.74) to
+(121.122, 161.48). No obstruction or pin lies in the notch, and Pad stays
+free over the whole block.
+
+The abstract has no ``OVERLAP`` obstruction. LEF 5.8 describes a
+non-rectangular outline with rectangles on a layer of ``TYPE OVERLAP``, but
+the kit's technology LEF defines no such layer, and OpenROAD's reader then
+warns (ODB-0176) and drops the macro's whole obstruction list. A tool that
+reads only ``SIZE`` sees the box, so the vertex finder must be placed into
+the notch as a fixed instance that overlaps the block's box. The L can be
+taken from the obstructions or from the DEF's ``DIEAREA``.
+
+The router writes the abstract as a rectangle that obstructs every layer,
+the notch and Pad included. ``flow/abstract.py`` keeps its pins and supply
+straps as they were routed and redraws the obstructions from the die
+polygon.
+
+Pins
+----
+
+The 238 signal pins stand on every eighth track, 0.384 um apart. They lie on
+M4 on the west edge (0.084 x 0.024 um), and on M5 on the south edge (0.024 x
+0.084 um) and on the notch's horizontal edge at y = 80.740 um (0.024 x
+0.2 um). The table gives the pin centres along each edge, x from the west on
+horizontal edges and y from the south on the west edge. It is generated from
+the routed DEF by ``python3 flow/pin_table.py build/flow/final/tenorite_cpf.def``.
+
+===============  ======  =================  =====  =========  =======  ===========
+Port             Dir     Edge               Layer  From (um)  To (um)  Bit 0 first
+===============  ======  =================  =====  =========  =======  ===========
+reg_ack          output  south              M5     3.996
+reg_addr[15:0]   input   south              M5     4.380      10.140   yes
+reg_rdata[31:0]  output  south              M5     10.524     22.428   yes
+reg_req          input   south              M5     22.812
+reg_wdata[31:0]  input   south              M5     23.196     35.100   yes
+reg_write        input   south              M5     35.484
+cfg_clk          input   south              M5     35.868
+cfg_rst_n        input   south              M5     36.252
+test_mode        input   south              M5     43.980
+scan_en          input   south              M5     44.364
+scan_in[7:0]     input   south              M5     44.748     47.436   yes
+scan_out[7:0]    output  south              M5     47.820     50.508   yes
+rst_n            input   south              M5     120.348
+clk              input   south              M5     120.732
+cand_data[45:0]  output  south              M5     123.132    140.412  yes
+cand_ready       input   south              M5     140.796
+cand_valid       output  south              M5     141.180
+trk_data[63:0]   input   west               M4     107.676    131.868  yes
+trk_eoe          input   west               M4     132.252
+trk_ready        output  west               M4     132.636
+trk_sector[2:0]  input   west               M4     133.020    133.788  yes
+trk_valid        input   west               M4     134.172
+vtx_last         input   notch, horizontal  M5     123.180
+vtx_ready        output  notch, horizontal  M5     123.564
+vtx_valid        input   notch, horizontal  M5     123.948
+vtx_z[11:0]      input   notch, horizontal  M5     124.332    128.556  yes
+===============  ======  =================  =====  =========  =======  ===========
+
+The function of each port is given in Tenorite-CPF interface, section Ports,
+and the register map in its section Register port.
+
+Supply
+------
+
+The block's supply pins are its M9 straps, ``VDD`` (``USE POWER``) and
+``VSS`` (``USE GROUND``). They are 0.62 um wide, one of each net every
+2.7 um, with each VSS strap 1.35 um west of a VDD strap. The first VDD strap
+is centred at x = 3.78 um. They run from y = 1.071 um to 160.389 um in the
+west half and end at 80.24 um below the notch, which gives 88 VDD and 89 VSS
+shapes in the abstract. The chip connects its bumps or its own grid to them
+from above.
+
+The drop analysis assumes one VDD and one VSS bump site every 50 um over the
+L only, as derived in *Power grid and bump sites*, section Bump sites. The
+sites stand in rows 25, 75 and 125 um above the south edge and alternate
+between VDD and VSS every 25 um, from a VDD site 25 um from the west edge.
+That gives 12 VDD and 10 VSS sites, each feeding the straps of its net under
+a 16 um pad.
+A different bump map changes the drop.
+
+The specification allows a static drop of 3% on each rail inside the block,
+from the bumps to the cells, at the workload's power (81.2 mW at TT in
+sign-off run 12). This is the block's share of the chip's budget, because
+the drop from the package to the bumps adds to it, and the chip must keep
+its own share within the rest. Sign-off run 12 measured 3.8% on VDD and 4.3%
+on VSS, which is open.
+
+Clocks and port timing
+----------------------
+
+===========  ========  =======  ====================  ====================  =============
+Clock        Function  Shift    Insertion at SS (ps)  Insertion at FF (ps)  Pin cap at SS
+===========  ========  =======  ====================  ====================  =============
+``clk``      1.0 GHz   100 MHz  216 to 290            127 to 174            11.4 fF
+``cfg_clk``  125 MHz   100 MHz  55 to 59              33 to 36              1.9 fF
+===========  ========  =======  ====================  ====================  =============
+
+``clk`` and ``cfg_clk`` are asynchronous in the functional mode (``func``). In
+shift the tester drives one 100 MHz clock into both ports. The insertion
+delays are the earliest and latest register clock arrivals of the timing
+models at zero input slew, derates included. In sign-off run 12 the registers
+on port paths were clocked within 9.9 ps (``clk``) and 0.8 ps (``cfg_clk``) of
+their clock's mean arrival in ``func`` at SS, and within 20.6 ps in shift,
+against 5% of the period. The clock skew was 29.2 ps.
+
+Port budgets count from the mean clock arrival at the block's registers, so
+the chip's clock must reach the block's port registers and its own at the
+same time. Each budget is the time that the chip may take on its side of the
+period.
+
+===================================  ===========  ==================  ===================
+Ports                                Clock        Budget, function    Budget, shift
+===================================  ===========  ==================  ===================
+``trk_*``                            ``clk``      400 ps              400 ps
+``vtx_*``                            ``clk``      350 ps              350 ps
+``cand_*``                           ``clk``      500 ps              500 ps
+``reg_*``                            ``cfg_clk``  3.6 ns              3.6 ns
+``scan_in[6:0]``, ``scan_out[6:0]``  ``clk``      500 ps              5 ns
+``scan_in[7]``, ``scan_out[7]``      ``cfg_clk``  500 ps              5 ns
+``rst_n``, ``test_mode``,            ``clk``      500 ps              5 ns
+``scan_en``
+``cfg_rst_n``                        ``cfg_clk``  500 ps              5 ns
+===================================  ===========  ==================  ===================
+
+Every minimum delay is 0. Every input is driven by a ``BUFx4_ASAP7_75t_L``
+and every output carries 4 fF.
+
+The hand-off constraints resolve the budgets into numbers. The flow's
+constraints count them from the clock arrival at the register nearest the
+mean, which differs by corner, so each mode has one file for each corner. At
+SS that register's clock arrives at 238.1 to 272.8 ps (``clk``) and 58.9 to
+69.0 ps (``cfg_clk``), at FF at 136.7 to 157.2 ps and 35.0 to 40.4 ps. The
+late arrival is added to an input's maximum delay and taken off an output's
+minimum delay, and the early arrival is used for the other two.
+
+Resets
+------
+
+Both resets are asynchronous at the pin, pass a two-flop synchronizer and
+then act synchronously. They can be asserted in any order, separately or
+together.
+
+- ``rst_n`` must stay low for at least 8 ``clk`` cycles, ``cfg_rst_n`` for at
+  least 4 ``cfg_clk`` cycles (32 ns).
+- After a core reset alone, both sources must restart at an event boundary
+  and the consumer must discard any partial event.
+- The path from each reset pin to its synchronizer's first stage is bounded
+  to 1 ns beyond the pin's budget by ``set_max_delay``, with no hold check.
+- With ``test_mode`` high the synchronizers pass the pins straight through,
+  so the tester controls reset.
+
+What each reset clears is given in Tenorite-CPF interface, section Resets.
+
+Test
+----
+
+In the functional mode ``test_mode`` and ``scan_en`` must be held low. In
+test, ``test_mode`` is held high throughout, and ``scan_en`` high selects the scan
+path of every flop and enables every clock gate. Data on ``scan_in[k]`` is
+taken at the rising clock edge, and ``scan_out[k]`` follows the last flop of
+chain k, in shift and outside it.
+
+=====  ============  ======  ========
+Chain  Clock         Flops   Inverted
+=====  ============  ======  ========
+0-5    ``clk``       2300    no
+6      ``clk``       2297    yes
+7      ``cfg_clk``   87      yes
+=====  ============  ======  ========
+
+The chains hold all 16,184 flops. Every scan flop has a QN output only, so
+each flop inverts, and a bit sent into a chain of odd length (6 and 7)
+appears inverted at ``scan_out`` after exactly that chain's length in shifts.
+The lengths were traced in the final netlist by ``scripts/scan_chains.py``
+against the stitch log.
+
+The shift test simulates chains 0 to 6 on ``clk`` with ``cfg_clk`` held, and
+then chain 7 on ``cfg_clk`` with ``clk`` held. The shift mode's timing
+treats both clock ports as one 100 MHz clock. Capture (``scan_en`` low with
+``test_mode`` high) and fault coverage are not checked.
+
+Views
+-----
+
+``make handoff`` (also ``make final`` and ``make views``) writes the views
+under ``build/flow/final`` from the routed database. Each recipe reads its
+view back with the tool that consumes it and fails with a FAIL line when the
+read fails or finds the view wrong. The read-back scripts are
+``flow/readback_*``.
+
+==================================  =========================================  ========================================
+View                                Contents                                   Read-back and result
+==================================  =========================================  ========================================
+``tenorite_cpf.gds``                layout merged with the cell layouts,       KLayout: one top cell, bounding box
+                                    fakeregfiles as their LEF abstracts        equal to the die, 177 standard-cell
+                                                                               masters and 29 vias resolved, the two
+                                                                               fakeregfiles empty
+``tenorite_cpf.lef``                abstract of the L                          OpenROAD ``read_lef``: size equals the
+                                                                               box, nothing in the notch, 240 pins
+                                                                               as the DEF's ports, every signal pin
+                                                                               on the outline, VDD and VSS on M9
+``tenorite_cpf.v``                  netlist without fill and tap cells         OpenSTA link: 102,434 instances, equal
+                                                                               to the DEF's non-physical components
+``tenorite_cpf_ss.spef``,           parasitics at SS and FF                    OpenSTA: every loaded net annotated,
+``tenorite_cpf_ff.spef``                                                       112,140 of 112,311 driven nets
+                                                                               (99.85%)
+``tenorite_cpf_func_ss.sdc`` and    constraints by mode and corner             OpenSTA with netlist and SPEF:
+three more (``func``, ``shift`` at                                             ``check_setup`` clean, no warning
+``ss``, ``ff``)
+``tenorite_cpf_func_ss.lib`` and    timing models by mode and corner           OpenSTA ``read_liberty``: all 240 ports
+three more                                                                     as pins; Yosys ``read_liberty -lib``
+==================================  =========================================  ========================================
+
+The netlist leaves out the physical-only cells of the DEF, the masters that
+the cell LEFs class as ``CORE SPACER`` or ``CORE WELLTAP``:
+
+==========================  =========
+Master                      Instances
+==========================  =========
+``FILLER_ASAP7_75t_L``      345,910
+``FILLER_ASAP7_75t_SL``     28,082
+``FILLERxp5_ASAP7_75t_L``   25,992
+``FILLERxp5_ASAP7_75t_SL``  2,974
+``TAPCELL_ASAP7_75t_L``     4,343
+Total                       407,301
+==========================  =========
+
+The tie cells (438 ``TIEHIx1`` and 22 ``TIELOx1``) stay in the netlist.
+The DEF holds no decap cells.
+
+Read back with their netlist and SPEF, the hand-off constraints time the
+block as follows.
+
+=====  ======  ==============  =============
+Mode   Corner  Setup WNS (ps)  Hold WNS (ps)
+=====  ======  ==============  =============
+func   SS      26.7            16.2
+func   FF      240.9           5.2
+shift  SS      643.7           16.2
+shift  FF      799.1           5.2
+=====  ======  ==============  =============
+
+Sign-off run 12 gave 33.4 ps of setup slack at SS and 5.0 ps of hold slack
+at FF on its own extraction.
+
+Corners and models
+~~~~~~~~~~~~~~~~~~
+
+SS is 0.63 V and 100 C, FF 0.77 V and 0 C, each with the LVT and SLVT
+libraries. The kit has one set of extraction rules, so the SS and FF SPEF
+files carry the same RC, and there is no separate maximum and minimum RC.
+Each SPEF was extracted and each model written in a session with only its
+own corner loaded, because with both loaded the fast model takes the slow
+corner's clock-to-output.
+
+The models are written from the mode's hand-off constraints without
+``set_driving_cell``, since a model counts the port's driver into every arc
+and the chip adds its own. They contain the insertion delay of both clocks
+(``min_clock_tree_path`` and ``max_clock_tree_path``), clock-to-output arcs to
+all 90 outputs, and setup and hold for every other input except those that the
+mode holds constant (``scan_en`` and ``test_mode`` in ``func``, ``test_mode``
+in shift). The two modes differ in ``scan_en``, which has arcs in shift only,
+and in the reset pins, which reach the flops directly in shift.
+
+In the shift constraints ``scan_en`` is held at the scan flops' SE pins and
+not at the port. OpenSTA passes no clock edge through an ICG whose SE is
+held at 1, which left 27,037 endpoints unclocked with the port held. The
+clock gates' SE is then timed as a gating check from the port.
+
+The SPEF has no entry for 171 full-adder outputs that drive nothing (168
+``FAx1_ASAP7_75t_L`` CON, 2 ``FAx1_ASAP7_75t_SL`` CON, 1
+``FAx1_ASAP7_75t_L`` SN). Every net with a load is annotated.
+
+Typical-only macro views
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The seven fakeregfiles (six ``fakeregfile_64x64`` sector banks and one
+``fakeregfile_32x46`` candidate buffer) have a typical Liberty view only,
+which serves at SS and FF with a 10% derate, and no layout in the kit. No port
+arc passes through them, since every input is registered before it reaches a
+macro and every output leaves a register. The models' port arcs and insertion
+delays therefore rest on the SS and FF cell libraries alone. The block's
+internal timing to and from the macros, its power and drop (1.2 mW for each
+bank and 0.8 mW for the candidate buffer) and the macro areas of the GDS rest
+on the typical-only views and the abstracts, and are estimates.
+
+Open items
+----------
+
+These stand as of the build of commit 97f9ed3 and sign-off run 12.
+
+- The static drop is 3.8% on VDD and 4.3% on VSS against 3%, and stays in
+  the sign-off pending list. Wider M8 straps gave 3.26% and 3.34% in an
+  experiment that was not taken further.
+- The bump map is an assumption until the chip fixes it, and the drop
+  figures rest on it.
+- The fakeregfiles have typical-only timing and no layout. The GDS holds
+  them as empty cells, so the chip's DRC and LVS need the real macros.
+- Hold slack at FF is 5.0 ps. Hold inside a block can read a few
+  picoseconds worse in the chip's flat timing.
+- The timing models leave out exceptions with ``-through`` or ``-to``. The
+  arcs of ``rst_n`` and ``cfg_rst_n`` are therefore ordinary setup and hold
+  checks against their clocks, tighter than the constraints' bound to the
+  synchronizers with no hold check.
+- The abstract has no ``OVERLAP`` layer (see Outline), and its pins carry no
+  antenna values, since the kit's LEF has no antenna rules.
+- The shift constraints hold ``scan_en`` at the flops and not at the port,
+  unlike the sign-off's shift mode.
+- Capture and fault coverage are not checked.
