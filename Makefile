@@ -25,10 +25,10 @@ cases:
 	python3 model/gen_cases.py
 
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+	taskset -c $(CPUS) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 early: $(LAYOUT_RESULTS)/place.def
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(LAYOUT_RESULTS)/place.def --out $(SIGNOFF_OUT)/early
+	taskset -c $(CPUS) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(LAYOUT_RESULTS)/place.def --out $(SIGNOFF_OUT)/early
 
 # SIGN-OFF
 # The stages that the sign-off reads, each rerun where its content stamp changed. An ECO stage is added here.

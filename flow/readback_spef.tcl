@@ -35,6 +35,11 @@ foreach name $unannotated {
         continue
     }
     set net [get_nets -quiet -of_objects $pin]
+    # A pin left open in the netlist has no net: it drives nothing.
+    if {$net eq "" || $net eq "NULL"} {
+        lappend unloaded $name
+        continue
+    }
     set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
     incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
     if {$loads} { lappend loaded $name } else { lappend unloaded $name }
