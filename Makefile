@@ -43,7 +43,7 @@ signoff: $(SIGNOFF_LAYOUT)
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_FAILURES)
 	@$(MAKE) --no-print-directory -s check-bumps || echo feed_points >> $(SIGNOFF_FAILURES)
 	@taskset -c $(CPUS) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1 \
-	    || echo signoff_run >> $(SIGNOFF_FAILURES); tail -n 1 $(SIGNOFF_OUT)/full.log
+	    || echo signoff_run >> $(SIGNOFF_FAILURES); grep -E '^(PASS|FAIL) ' $(SIGNOFF_OUT)/full.log; tail -n 1 $(SIGNOFF_OUT)/full.log
 	@$(MAKE) --no-print-directory -s own-checks $(FINAL_CHECK_INPUTS) || echo own_checks >> $(SIGNOFF_FAILURES)
 	@$(MAKE) --no-print-directory -s check-floorplan FLOORPLAN_STAGES='floorplan place final' || echo floorplan_checks >> $(SIGNOFF_FAILURES)
 	@if [ -s $(SIGNOFF_FAILURES) ]; then echo "FAIL sign-off: $$(paste -s -d ' ' $(SIGNOFF_FAILURES))"; exit 1; fi

@@ -14,12 +14,16 @@ Grid
 Layer    Width (um)  Pitch of one net (um)           Purpose
 =======  ==========  ==============================  ===========================
 M9       0.62        2.7, VSS 1.35 um from VDD       vertical straps, block pins
-M8       1.0         5.4, VSS 2.7 um from VDD        horizontal mesh
+M8       1.6         5.4, VSS 2.7 um from VDD        horizontal mesh
 M7       0.416       2.7, under the M9 straps        vertical straps, stack tops
 M2, M1   0.018       0.54 (rails alternate every     follow-pin rails
                      0.27 um row)
 =======  ==========  ==============================  ===========================
 
+- Over each macro a grid of its own crosses every M4 supply bar with M5
+  straps (0.12 um every 1.08 um) and ties them to M6 straps (0.288 um every
+  3.072 um), which meet the core's M7 straps. Before it, a bank's bars
+  reached the grid only where an M7 strap happened to cross them.
 - Every M2 rail meets an M7 strap of its net every 2.7 um, and a stack from
   M2 to M7 stands at each crossing, so a cell is at most 1.35 um of rail from
   a stack. The macros' M4 supply bars reach the M7 straps by stacks too.
@@ -32,7 +36,9 @@ M2, M1   0.018       0.54 (rails alternate every     follow-pin rails
 - The M8 mesh is what keeps the drop down. With M9 straps alone and thin M8
   ties, the drop was 12.3% on VDD and 16.4% on VSS (sign-off run 10),
   because current between two bump columns had only the rails to flow in.
-  With 1.0 um M8 straps every 2.7 um it fell to 3.8% and 4.3%.
+  With 1.0 um M8 straps every 2.7 um it fell to 3.8% and 4.3%; the
+  1.6 um straps of today carry the north band and the north-west corner,
+  beyond the last bump row, sideways to the bumps.
 - Via arrays use a cut pitch of 0.114 um, which keeps the V6 to V8 arrays
   within their spacing.
 - The platform gives M8 and M9 no resistance. The flow sets them to the
