@@ -193,27 +193,13 @@ which drops the router's patches.
 Hand-off views
 --------------
 
-``make views`` writes under ``build/flow/final`` and copies nothing into the
-repository:
-
-=====================  ====================================================
-File                   Contents
-=====================  ====================================================
-``tenorite_cpf.def``   routed layout, which sign-off reads
-``tenorite_cpf.gds``   layout with the kit's cell layouts, the fakeregfiles
-                       kept as their LEF abstracts
-``tenorite_cpf.lef``   abstract for the chip's floorplan
-``tenorite_cpf.v``     final netlist without fillers and taps
-``tenorite_cpf.sdc``   constraints of the functional mode, tree built
-``tenorite_cpf_ss.*``  Liberty model (``.lib``) and SPEF at SS
-``tenorite_cpf_ff.*``  Liberty model (``.lib``) and SPEF at FF
-=====================  ====================================================
-
-Each timing model is written in a session with only its own corner loaded,
-and from a copy of the constraints without ``set_driving_cell``. A model
-counts the port's driver into every arc, and with both corners loaded the
-fast model would take the slow clock-to-output. ``make picture`` draws the
-routed layout into ``build/flow/final/tenorite_cpf.png``.
+``make handoff`` (the same target as ``make final`` and ``make views``)
+writes every view under ``build/flow/final`` from the routed database and
+copies nothing into the repository. Each recipe reads its view back with the
+tool that consumes it and fails when that read fails. *Tenorite-CPF
+integration notes* lists the views, their read-backs and the corners they
+were made at. ``make picture`` draws the routed layout into
+``build/flow/final/tenorite_cpf.png``.
 
 Checks
 ------
@@ -225,6 +211,19 @@ the L outline, utilization of the starting floorplan within 1.5 points of
 54%, the utilization of each quadrant after placement, macros inside the L
 with their orientations and channels, row keep-outs and channel blockages,
 pin edges by prefix, routing layers and the eight scan chains.
+``make signoff`` runs the second script on the final DEF as well
+(``FLOORPLAN_STAGES='floorplan place final'``), where fill, taps and decaps
+are left out of the quadrant figures and the signal wires are read from the
+DEF's NETS section. That wire check was seen to fail on a copy of the final
+DEF with one M2 segment moved to M8 (``FAIL routing_layers ... above M7:
+_000002_ on M8``).
+
+The unconstrained-endpoint gate of the first script was seen to fail once on
+constraints without ``vtx_ready``'s output delays (``CHECK FAIL endpoints:
+Warning: There is 1 output port missing set_output_delay``). The sign-off
+configuration keeps that demonstration as a ``[[fault]]`` entry with the
+patch ``tests/faults/unconstrained_output.patch``, so the sign-off's
+``faults`` check repeats it on every complete run.
 
 Only the functional mode is checked for unconstrained endpoints. In shift
 mode ``scan_en`` holds every clock gate open, and the timer then passes no
