@@ -49,5 +49,5 @@ signoff: $(SIGNOFF_LAYOUT)
 	@if [ -s $(SIGNOFF_FAILURES) ]; then echo "FAIL sign-off: $$(paste -s -d ' ' $(SIGNOFF_FAILURES))"; exit 1; fi
 
 # LAYOUT PICTURE FOR THE README
-layout-picture: $(LAYOUT_RESULTS)/../final/tenorite_cpf.png
+layout-picture: $(FINAL)/$(TOP).png
 	convert $< -resize 640x -colors 64 runs/layout.png

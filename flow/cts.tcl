@@ -46,7 +46,9 @@ clock_tree_with_skew_limit 30 -root_buf BUFx12_ASAP7_75t_L \
 
 # MACROS ON THE REGISTER TREE
 # A macro's clock gate takes the place of a leaf buffer: it goes on the input net of the leaf buffer nearest to the
-# macro's clock pin, so the macro is clocked at the flops' depth.
+# macro's clock pin, so the macro is clocked at the flops' depth. The RTL's ICGx1 drove the 25 fF clock pin with a
+# 308 ps slew and 147 ps of delay, which clocked the banks 160 ps after the flops' mean, so each gate takes the drive
+# of a leaf buffer; the repair after the tree legalizes the wider cell.
 proc leaf_buffers {net} {
     set leaves {}
     set pending [list $net]
@@ -81,6 +83,7 @@ foreach item $macro_gates {
         }
     }
     [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
+    $gate swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
     puts [format "CLOCK %s/%s through %s beside %s, %.1f um away" [$macro getName] $pin [$gate getName] \
         [$nearest getName] [expr {double($best) / $dbu}]]
 }
