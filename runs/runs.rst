@@ -24,11 +24,18 @@ P2    bf0c3a2 (1)   place       +30.2   0      -5.8   n/a       n/a      18,088 
 5     5295fbd       final       +11.7   0      +1.3   0         30       16,637 (58.4)
 6     95ecd6a       route       +13.8   0      +4.8   0         32       16,568 (58.2)
 7     95ecd6a       final       +17.3   0      +4.9   0         30       16,679 (58.6)
+13    06156e7 (2)   final       +23.9   0      +5.7   0         30       16,508 (58.0)
+15    ca61606 (2)   final       +23.3   0      +5.2   0         30       16,490 (57.9)
 ====  ============  ==========  ======  =====  =====  ========  =======  ===============
 
 - (1) The netlist of the first RTL, with 31-stage lanes (105,465 cells at
   synthesis, 26,153 flops). Its outline was 273.0 x 182.0 um, and its
   area share is over that L (36,290 um2).
+- (2) The netlist with the macro-port clock gates and the lane and pointing
+  stage gates (86,850 cells at synthesis); run 13 also has the macro grid,
+  the 1.6 um M8 straps and the scan chains stitched by clock leaf. Its
+  flow took 1 min 41 s to the detailed route and 2 min 49 s for the views
+  on eight threads (``CPUS=0-7 THREADS=8``).
 - Runs P1 and P2: the first timing-driven placements on the L outline with
   the banks as mirrored pairs. P2 stitched the eight chains after a first
   placement. Both were within the 50 ps allowance before the tree, so the
@@ -84,6 +91,9 @@ Run   Commit    Setup    Hold    Drop   DRC markers       Checks       Verdict
 10    79e5ff9   +35.9    +4.6    16.4   20,189 (M5.W.3)   26           FAIL
 11    f9c88f1   +37.3    +5.4    16.1   0                 26           FAIL
 12    bb00940   +33.4    +5.0    4.3    0                 27           OPEN
+13    b04bd13   +32.2    +5.5    0.78   0                 28           FAIL
+14    60eecb1   +32.2    +5.5    0.78   0                 29           PASS
+15    ca61606   +31.6    +5.4    0.78   0                 29           PASS
 ====  ========  =======  ======  =====  ================  ===========  =======
 
 Runs 8 and 9 could not reach the drop analysis (an unreadable final netlist,
@@ -93,3 +103,15 @@ then a bench check that the stitched netlist could not meet). The records
 and the fixes. Run 11 used 0.62 um M9 straps on the grid of run 10 (its only
 DRC failure was a pending row that no longer matched), and run 12 the M7 and
 M8 mesh, whose drop is the only open item.
+
+Run 13 brought the drop to 0.74% and 0.78% and the workload power from 81.2
+to 24.0 mW (macro-port clock gates, a macro grid, 1.6 um M8 straps, lane
+and pointing stage gates), and cut the hold cells on scan links from 8,098
+to 95 by stitching the chains by clock leaf; it failed only on the two
+pending rows that no longer matched and on the figures recorded from run 12
+(``run13_closure``). Run 14 is ``make signoff`` from a fresh clone, the
+first SIGNOFF PASS (``run14_make_signoff``). Run 15 gave the macros' clock
+gates a leaf buffer's drive, since the first ones clocked the banks 160 ps
+late with a 308 ps slew, and passed again from a fresh clone
+(``run15_make_signoff``). Run 14 and run 15 also wrote the layout flow's
+rows 13 and 15 of the first table, since ``make signoff`` rebuilds it.
