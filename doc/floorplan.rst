@@ -152,7 +152,9 @@ macros' single typical view serves both.
   the tree is built, because the tree builder would otherwise give them a
   tree of their own, clocked well before their flops. After the tree, each
   gate is driven from the input net of the leaf buffer nearest to its macro,
-  so it takes the place of a leaf buffer at the flops' depth. A macro's two
+  so it takes the place of a leaf buffer at the flops' depth, and it is
+  given a leaf buffer's drive (``ICGx5`` in place of the RTL's ``ICGx1``,
+  which drove the clock pin with a 308 ps slew). A macro's two
   clock pins (25 fF each) would load a leaf like a hundred flops.
 - One tree is built for ``clk`` from its pin at the middle of the south edge
   and one for ``cfg_clk``, in LVT buffers, with skew bounded at 30 ps. Clock

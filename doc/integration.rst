@@ -4,8 +4,8 @@ Tenorite-CPF integration notes
 Tenorite-CPF is handed to the chip as a hard block, an L-shaped ASAP7 layout
 with its abstract, netlist, parasitics, constraints and timing models. These
 notes give what the chip team needs to place it, feed it, time it and test
-it. Figures come from the build of commit 97f9ed3 unless a line names a
-sign-off run.
+it. Figures come from sign-off run 15, ``make signoff`` in a fresh clone
+of commit ca61606, and from the views that its ``make handoff`` wrote.
 
 Outline
 -------
@@ -100,11 +100,11 @@ a 16 um pad.
 A different bump map changes the drop.
 
 The specification allows a static drop of 3% on each rail inside the block,
-from the bumps to the cells, at the workload's power (81.2 mW at TT in
-sign-off run 12). This is the block's share of the chip's budget, because
+from the bumps to the cells, at the workload's power (24.0 mW at TT in
+sign-off run 15). This is the block's share of the chip's budget, because
 the drop from the package to the bumps adds to it, and the chip must keep
-its own share within the rest. Sign-off run 12 measured 3.8% on VDD and 4.3%
-on VSS, which is open.
+its own share within the rest. Sign-off run 15 measured 0.75% on VDD and
+0.78% on VSS.
 
 Clocks and port timing
 ----------------------
@@ -112,17 +112,20 @@ Clocks and port timing
 ===========  ========  =======  ====================  ====================  =============
 Clock        Function  Shift    Insertion at SS (ps)  Insertion at FF (ps)  Pin cap at SS
 ===========  ========  =======  ====================  ====================  =============
-``clk``      1.0 GHz   100 MHz  216 to 290            127 to 174            11.4 fF
-``cfg_clk``  125 MHz   100 MHz  55 to 59              33 to 36              1.9 fF
+``clk``      1.0 GHz   100 MHz  196 to 307            115 to 186            7.9 fF
+``cfg_clk``  125 MHz   100 MHz  53 to 57              32 to 35              2.5 fF
 ===========  ========  =======  ====================  ====================  =============
 
 ``clk`` and ``cfg_clk`` are asynchronous in the functional mode (``func``). In
 shift the tester drives one 100 MHz clock into both ports. The insertion
 delays are the earliest and latest register clock arrivals of the timing
-models at zero input slew, derates included. In sign-off run 12 the registers
-on port paths were clocked within 9.9 ps (``clk``) and 0.8 ps (``cfg_clk``) of
-their clock's mean arrival in ``func`` at SS, and within 20.6 ps in shift,
-against 5% of the period. The clock skew was 29.2 ps.
+models at zero input slew, derates included; the latest ``clk`` pins are the
+macros' clock pins behind their clock gates, which the tree reaches 35 to
+76 ps after the flops' mean at SS. In sign-off run 15 the registers
+on port paths were clocked within 18.0 ps (``clk``) and 1.0 ps (``cfg_clk``) of
+their clock's mean arrival in ``func`` at SS, and within 51.0 ps in shift,
+against 5% of the period. The clock skew was 70.7 ps, most of it
+between branches behind the lanes' stage clock gates and free branches.
 
 Port budgets count from the mean clock arrival at the block's registers, so
 the chip's clock must reach the block's port registers and its own at the
@@ -149,8 +152,8 @@ and every output carries 4 fF.
 The hand-off constraints resolve the budgets into numbers. The flow's
 constraints count them from the clock arrival at the register nearest the
 mean, which differs by corner, so each mode has one file for each corner. At
-SS that register's clock arrives at 238.1 to 272.8 ps (``clk``) and 58.9 to
-69.0 ps (``cfg_clk``), at FF at 136.7 to 157.2 ps and 35.0 to 40.4 ps. The
+SS that register's clock arrives at 224.2 to 263.5 ps (``clk``) and 58.6 to
+68.6 ps (``cfg_clk``), at FF at 131.6 to 151.3 ps and 34.8 to 40.2 ps. The
 late arrival is added to an input's maximum delay and taken off an output's
 minimum delay, and the early arrival is used for the other two.
 
@@ -213,18 +216,18 @@ read fails or finds the view wrong. The read-back scripts are
 View                                Contents                                   Read-back and result
 ==================================  =========================================  ========================================
 ``tenorite_cpf.gds``                layout merged with the cell layouts,       KLayout: one top cell, bounding box
-                                    fakeregfiles as their LEF abstracts        equal to the die, 177 standard-cell
-                                                                               masters and 29 vias resolved, the two
+                                    fakeregfiles as their LEF abstracts        equal to the die, 172 standard-cell
+                                                                               masters and 26 vias resolved, the two
                                                                                fakeregfiles empty
 ``tenorite_cpf.lef``                abstract of the L                          OpenROAD ``read_lef``: size equals the
                                                                                box, nothing in the notch, 240 pins
                                                                                as the DEF's ports, every signal pin
                                                                                on the outline, VDD and VSS on M9
-``tenorite_cpf.v``                  netlist without fill and tap cells         OpenSTA link: 102,434 instances, equal
+``tenorite_cpf.v``                  netlist without fill and tap cells         OpenSTA link: 98,958 instances, equal
                                                                                to the DEF's non-physical components
 ``tenorite_cpf_ss.spef``,           parasitics at SS and FF                    OpenSTA: every loaded net annotated,
-``tenorite_cpf_ff.spef``                                                       112,140 of 112,311 driven nets
-                                                                               (99.85%)
+``tenorite_cpf_ff.spef``                                                       108,723 of 108,880 driven nets
+                                                                               (99.86%)
 ``tenorite_cpf_func_ss.sdc`` and    constraints by mode and corner             OpenSTA with netlist and SPEF:
 three more (``func``, ``shift`` at                                             ``check_setup`` clean, no warning
 ``ss``, ``ff``)
@@ -238,12 +241,12 @@ the cell LEFs class as ``CORE SPACER`` or ``CORE WELLTAP``:
 ==========================  =========
 Master                      Instances
 ==========================  =========
-``FILLER_ASAP7_75t_L``      345,910
-``FILLER_ASAP7_75t_SL``     28,082
-``FILLERxp5_ASAP7_75t_L``   25,992
-``FILLERxp5_ASAP7_75t_SL``  2,974
+``FILLER_ASAP7_75t_L``      347,806
+``FILLER_ASAP7_75t_SL``     32,134
+``FILLERxp5_ASAP7_75t_L``   25,443
+``FILLERxp5_ASAP7_75t_SL``  3,337
 ``TAPCELL_ASAP7_75t_L``     4,343
-Total                       407,301
+Total                       413,063
 ==========================  =========
 
 The tie cells (438 ``TIEHIx1`` and 22 ``TIELOx1``) stay in the netlist.
@@ -255,13 +258,13 @@ block as follows.
 =====  ======  ==============  =============
 Mode   Corner  Setup WNS (ps)  Hold WNS (ps)
 =====  ======  ==============  =============
-func   SS      26.7            16.2
-func   FF      240.9           5.2
-shift  SS      643.7           16.2
-shift  FF      799.1           5.2
+func   SS      23.3            19.3
+func   FF      237.9           5.2
+shift  SS      661.3           19.3
+shift  FF      810.0           5.2
 =====  ======  ==============  =============
 
-Sign-off run 12 gave 33.4 ps of setup slack at SS and 5.0 ps of hold slack
+Sign-off run 15 gave 31.6 ps of setup slack at SS and 5.4 ps of hold slack
 at FF on its own extraction.
 
 Corners and models
@@ -288,9 +291,9 @@ not at the port. OpenSTA passes no clock edge through an ICG whose SE is
 held at 1, which left 27,037 endpoints unclocked with the port held. The
 clock gates' SE is then timed as a gating check from the port.
 
-The SPEF has no entry for 171 full-adder outputs that drive nothing (168
-``FAx1_ASAP7_75t_L`` CON, 2 ``FAx1_ASAP7_75t_SL`` CON, 1
-``FAx1_ASAP7_75t_L`` SN). Every net with a load is annotated.
+The SPEF has no entry for 157 full-adder outputs that drive nothing (147
+``FAx1_ASAP7_75t_L`` CON, 6 ``FAx1_ASAP7_75t_SL`` CON, 4
+``FAx1_ASAP7_75t_SL`` SN). Every net with a load is annotated.
 
 Typical-only macro views
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -308,17 +311,24 @@ on the typical-only views and the abstracts, and are estimates.
 Open items
 ----------
 
-These stand as of the build of commit 97f9ed3 and sign-off run 12.
+These stand as of sign-off run 15 (commit ca61606), which signed the block
+off with nothing in the pending list. They are not failures of the sign-off
+but limits of what it shows.
 
-- The static drop is 3.8% on VDD and 4.3% on VSS against 3%, and stays in
-  the sign-off pending list. Wider M8 straps gave 3.26% and 3.34% in an
-  experiment that was not taken further.
 - The bump map is an assumption until the chip fixes it, and the drop
   figures rest on it.
 - The fakeregfiles have typical-only timing and no layout. The GDS holds
   them as empty cells, so the chip's DRC and LVS need the real macros.
-- Hold slack at FF is 5.0 ps. Hold inside a block can read a few
+- Hold slack at FF is 5.4 ps. Hold inside a block can read a few
   picoseconds worse in the chip's flat timing.
+- The clock skew is 70.7 ps, because the tree balances the lanes'
+  stage clock gates only coarsely against free branches; hold repair put
+  about 7,000 hold cells on data pins between stages for it. The macros'
+  clock pins arrive 35 to 76 ps after the flops' mean at SS, and their
+  timing rests on typical-only views.
+- The sign-off's DRC ran on 85 of the die's 425 windows, its default draw.
+  Its equivalence check rests 2,129 of 49,618 compare points on random
+  cycles; the project's own equivalence proof covers the placed netlist.
 - The timing models leave out exceptions with ``-through`` or ``-to``. The
   arcs of ``rst_n`` and ``cfg_rst_n`` are therefore ordinary setup and hold
   checks against their clocks, tighter than the constraints' bound to the

@@ -40,6 +40,12 @@ reset_x_netlist     PASS    the same on the placed netlist (and on the synthesiz
 slvt_share          PASS    10.6% (9,483 of 89,601 standard cells)
 ==================  ======  ==============================================================
 
+``make signoff`` runs the same five on the final netlist and DEF (with
+``STITCH_LOG`` on the clock-tree log, since the chains are stitched again
+by clock leaf there) and the floorplan checks on the floorplan, placed and
+final DEF; the figures of each complete run stand in its record in
+``runs/``.
+
 Scan chains
 -----------
 
