@@ -21,7 +21,7 @@ Variable            Default                          Use
 ``CHECKS_NETLIST``  ``build/flow/layout/place.v``    scan chains, scan shift, netlist reset
 ``CHECKS_DEF``      ``build/flow/layout/place.def``  SLVT share
 ``STITCH_LOG``      ``build/flow/logs/cts.log``      stitched chain lengths and end flops
-                    (``place.log`` with ``place.v``)
+                    ``place.log`` on ``place.v``
 ``RESET_X_RTL``     the RTL that design.json lists   RTL reset
 ==================  ===============================  ======================================
 

@@ -1,5 +1,5 @@
 Run 15: macro clock gates at a leaf's drive, SIGNOFF PASS from make signoff
-==========================================================================
+===========================================================================
 
 Run 14 passed sign-off, but reading its clock latencies for the integration
 notes showed the macros' clock pins late and slow. The clock path to bank 5,

@@ -80,7 +80,8 @@ Complete sign-off runs
 ----------------------
 
 Each of these ran every check of the sign-off command on the routed layout,
-with six jobs. Slack is sign-off's own, setup at SS and hold at FF, in ps.
+with six jobs (runs 14 to 16 with eight, through ``make signoff``). Slack is
+sign-off's own, setup at SS and hold at FF, in ps.
 
 ====  ========  =======  ======  =====  ================  ===========  =======
 Run   Commit    Setup    Hold    Drop   DRC markers       Checks       Verdict
@@ -94,6 +95,8 @@ Run   Commit    Setup    Hold    Drop   DRC markers       Checks       Verdict
 13    b04bd13   +32.2    +5.5    0.78   0                 28           FAIL
 14    60eecb1   +32.2    +5.5    0.78   0                 29           PASS
 15    ca61606   +31.6    +5.4    0.78   0                 29           PASS
+16    2238930   +31.6    +5.4    0.78   0                 30           PASS,
+                                                                       release
 ====  ========  =======  ======  =====  ================  ===========  =======
 
 Runs 8 and 9 could not reach the drop analysis (an unreadable final netlist,
@@ -115,3 +118,5 @@ gates a leaf buffer's drive, since the first ones clocked the banks 160 ps
 late with a 308 ps slew, and passed again from a fresh clone
 (``run15_make_signoff``). Run 14 and run 15 also wrote the layout flow's
 rows 13 and 15 of the first table, since ``make signoff`` rebuilds it.
+Run 16 is the release run of 1.0 (``run16_release``): the same figures
+under the release bars, with the record check passing.

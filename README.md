@@ -91,11 +91,13 @@ coverage, mutants, equivalence and `bench_event_cycles` as they were.
 
 ## Release 1.0
 
-Release 1.0 is the design of commit ca61606 with the notes and records of
-the commit that adds this section. Its figures come from sign-off run 15
-(commit ca61606), which gave SIGNOFF PASS. The release run, `make signoff`
-with `SIGNOFF_ARGS=--release` in a fresh clone of the release commit, is
-run 16 (`runs/run16_release.rst`). `make handoff` writes the views under
+Release 1.0 is commit 2238930: the design of commit ca61606 with its notes
+and records. Its figures come from sign-off run 15 (commit ca61606), which
+gave SIGNOFF PASS. The release run, run 16, was `make signoff` with
+`SIGNOFF_ARGS=--release` in a fresh clone of commit 2238930: SIGNOFF PASS
+under the release bars (30 checks passed, the record check's 18 figures
+within 2% of run 15's), every own check passing, and every figure equal to
+this README's (`runs/run16_release.rst`). `make handoff` writes the views under
 `build/flow/final/`: the GDS merged with the cell layouts, the LEF abstract
 of the L, the scan-inserted netlist without fill and taps, SDC for `func` and
 `shift` at SS and FF, SPEF at SS and FF, and Liberty timing models for both
@@ -140,7 +142,7 @@ block off.
 
 `build/` holds every result and is not committed. `.ci/run` installs what it
 needs and runs the landing checks (`make test`, placement, the flow and
-floorplan checks, equivalence and the early sign-off); it took 11 min 42 s
-on five cores with an empty `HOME`. Set `CPUS` and `THREADS` to pin a run's
+floorplan checks, equivalence and the early sign-off); with an empty `HOME`
+it took 11 min 42 s on five cores and 14 min 20 s on three. Set `CPUS` and `THREADS` to pin a run's
 cores (default `0-3` and 4). A complete `make signoff` took 36 minutes on
-ten cores.
+ten to twelve cores (34 to 38 minutes in runs 14 to 16).
