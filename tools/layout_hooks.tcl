@@ -20,3 +20,15 @@ proc detailed_route_within {seconds args} {
 proc extract_for_timing {rules} {
     extract_parasitics -ext_model_file $rules -for_timing
 }
+
+# HOLD REPAIR
+# Padding beyond the margin is left out: ends that already meet the margin get no cells.
+proc repair_hold_to {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
+
+# Hold repair on the routed layout: extracts, repairs, routes the changed nets again and extracts once more.
+proc repair_routed_hold {margin rules drc_report} {
+    repair_routed_timing -rounds 1 -skip_design -hold_margin $margin -hold_args {-hold_missed_only} \
+        -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $drc_report -or_seed 1]
+}
