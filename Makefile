@@ -31,8 +31,8 @@ early: $(LAYOUT_RESULTS)/place.def
 	taskset -c $(CPUS) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(LAYOUT_RESULTS)/place.def --out $(SIGNOFF_OUT)/early
 
 # SIGN-OFF
-# The stages that the sign-off reads, each rerun where its content stamp changed. An ECO stage is added here.
-SIGNOFF_LAYOUT := synth floorplan place cts global_route route handoff
+# The stages that the sign-off reads, each rerun where its content stamp changed.
+SIGNOFF_LAYOUT := synth floorplan place cts global_route route eco handoff
 SIGNOFF_ARGS ?=
 SIGNOFF_FAILURES := $(SIGNOFF_OUT)/failures
 FINAL_CHECK_INPUTS := CHECKS_NETLIST=$(FINAL)/$(TOP).v CHECKS_DEF=$(FINAL)/$(TOP).def STITCH_LOG=$(LOGS)/cts.log
@@ -46,6 +46,7 @@ signoff: $(SIGNOFF_LAYOUT)
 	    || echo signoff_run >> $(SIGNOFF_FAILURES); grep -E '^(PASS|FAIL) ' $(SIGNOFF_OUT)/full.log; tail -n 1 $(SIGNOFF_OUT)/full.log
 	@$(MAKE) --no-print-directory -s own-checks $(FINAL_CHECK_INPUTS) || echo own_checks >> $(SIGNOFF_FAILURES)
 	@$(MAKE) --no-print-directory -s check-floorplan FLOORPLAN_STAGES='floorplan place final' || echo floorplan_checks >> $(SIGNOFF_FAILURES)
+	@$(MAKE) --no-print-directory -s tree-checks || echo tree_checks >> $(SIGNOFF_FAILURES)
 	@if [ -s $(SIGNOFF_FAILURES) ]; then echo "FAIL sign-off: $$(paste -s -d ' ' $(SIGNOFF_FAILURES))"; exit 1; fi
 
 # LAYOUT PICTURE FOR THE README

@@ -80,3 +80,45 @@ check-slvt:
 	@mkdir -p $(CHECKS_DIR)
 	@tclsh scripts/check_vt_mix.tcl $(CHECKS_DEF) $(SLVT_CAP_PCT) > $(CHECKS_DIR)/slvt.log 2>&1; \
 	    $(call verdict,slvt_share,$(CHECKS_DIR)/slvt.log)
+
+# CLOCK TREE AND HOLD CELLS
+# Measured on the final layout with its extracted parasitics, one corner a session.
+TREE_DIR := $(CHECKS_DIR)/tree
+CLOCK_SKEW_BOUND_PS ?= 35
+TREE_CORNERS := ss ff
+
+.PHONY: tree-checks check-clock-tree check-hold-cells
+
+tree-checks:
+	@status=0; \
+	for check in clock-tree hold-cells; do \
+	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -s check-$$check || status=1; \
+	done; \
+	exit $$status
+
+# The skew bound applies at SS; FF is reported.
+check-clock-tree: $(foreach corner,$(TREE_CORNERS),$(FINAL)/$(TOP)_$(corner).spef)
+	@mkdir -p $(TREE_DIR)
+	@failed=0; \
+	for corner in $(TREE_CORNERS); do \
+	    if [ $$corner = ss ]; then libs="$(SYNTH_LIBS)"; bound=$(CLOCK_SKEW_BOUND_PS); else libs="$(FAST_LIBS)"; bound=; fi; \
+	    CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_SKEW_BOUND_PS=$$bound CLOCK_DEF=$(FINAL)/$(TOP).def \
+	        CLOCK_SPEF=$(FINAL)/$(TOP)_$$corner.spef CLOCK_SDC=constraints/func.sdc CLOCK_REPORT=$(TREE_DIR)/clock_$$corner.rpt \
+	        timeout $(CHECK_TIMEOUT) $(OPEN_LAYOUT_TOOL) -no_splash scripts/clock_tree_report.tcl > $(TREE_DIR)/clock_$$corner.log 2>&1; \
+	    code=$$?; grep -E '^CLOCK' $(TREE_DIR)/clock_$$corner.log; \
+	    ( (exit $$code); $(call verdict,clock_tree_$$corner,$(TREE_DIR)/clock_$$corner.log) ) || failed=1; \
+	done; \
+	exit $$failed
+
+# Hold cells by the pin that their chain ends on, with the clock skew that each class makes up for, at FF in the
+# functional mode. In shift mode the timer passes no rising edge through a clock gate whose test enable is held, so
+# most registers have no hold check there and the classes would carry no timing.
+HOLD_CELL_BOUND ?=
+
+check-hold-cells: $(FINAL)/$(TOP)_ff.spef
+	@mkdir -p $(TREE_DIR)
+	@HOLD_DEF=$(FINAL)/$(TOP).def HOLD_LIBS="$(FAST_LIBS)" HOLD_SPEF=$(FINAL)/$(TOP)_ff.spef HOLD_SDC=constraints/func.sdc \
+	    HOLD_REPORT=$(TREE_DIR)/hold_cells.rpt HOLD_CELL_BOUND=$(HOLD_CELL_BOUND) \
+	    timeout $(CHECK_TIMEOUT) $(OPEN_LAYOUT_TOOL) -no_splash scripts/hold_cells.tcl > $(TREE_DIR)/hold_cells.log 2>&1; \
+	    code=$$?; grep -E '^HOLD' $(TREE_DIR)/hold_cells.log; \
+	    (exit $$code); $(call verdict,hold_cells,$(TREE_DIR)/hold_cells.log)
