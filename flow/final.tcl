@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-read_db $results/route.odb
+read_db $results/eco.odb
 set final $::env(FLOW_FINAL)
 file mkdir $final
 

@@ -46,6 +46,7 @@ PLACE_SCRIPTS := flow/setup.tcl flow/timing.tcl flow/place.tcl flow/scan_stitch.
 CTS_SCRIPTS := $(LAYOUT_HOOKS) flow/setup.tcl flow/timing.tcl flow/report.tcl flow/cts.tcl
 GLOBAL_ROUTE_SCRIPTS := $(LAYOUT_HOOKS) flow/setup.tcl flow/timing.tcl flow/report.tcl flow/global_route.tcl
 ROUTE_SCRIPTS := $(LAYOUT_HOOKS) flow/setup.tcl flow/timing.tcl flow/report.tcl flow/route.tcl
+ECO_SCRIPTS := $(LAYOUT_HOOKS) flow/setup.tcl flow/timing.tcl flow/report.tcl flow/eco.tcl flow/fill.tcl
 HANDOFF_SCRIPTS := flow/gds.py flow/views.tcl flow/abstract.py flow/handoff_sdc.py flow/timing_model.tcl flow/picture.tcl \
     $(wildcard flow/readback_*)
 FINAL_SCRIPTS := $(LAYOUT_HOOKS) flow/setup.tcl flow/timing.tcl flow/report.tcl flow/final.tcl flow/views.tcl flow/gds.py
@@ -76,8 +77,11 @@ $(FLOW_BUILD)/stamps/global_route: $(LAYOUT_RESULTS)/cts.def FORCE
 $(FLOW_BUILD)/stamps/route: $(LAYOUT_RESULTS)/global_route.def FORCE
 	$(call stamp,$(LAYOUT_VERSION),$(LAYOUT_RESULTS)/global_route.def $(CONSTRAINTS) $(ROUTE_SCRIPTS))
 
-$(FLOW_BUILD)/stamps/final: $(LAYOUT_RESULTS)/route.def FORCE
-	$(call stamp,$(LAYOUT_VERSION) $(KLAYOUT_VERSION),$(LAYOUT_RESULTS)/route.def $(CONSTRAINTS) $(FINAL_SCRIPTS))
+$(FLOW_BUILD)/stamps/eco: $(LAYOUT_RESULTS)/route.def FORCE
+	$(call stamp,$(LAYOUT_VERSION),$(LAYOUT_RESULTS)/route.def $(CONSTRAINTS) $(ECO_SCRIPTS))
+
+$(FLOW_BUILD)/stamps/final: $(LAYOUT_RESULTS)/eco.def FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(KLAYOUT_VERSION),$(LAYOUT_RESULTS)/eco.def $(CONSTRAINTS) $(FINAL_SCRIPTS))
 
 $(FLOW_BUILD)/stamps/handoff: FORCE
 	$(call stamp,$(KLAYOUT_VERSION),$(HANDOFF_SCRIPTS))
@@ -107,10 +111,11 @@ $(LAYOUT_RESULTS)/place.def: $(FLOW_BUILD)/stamps/place
 	@grep -E "^worst slack|^tns" $(LOGS)/place.log
 
 # CLOCK TREE AND ROUTING
-.PHONY: cts global_route route
+.PHONY: cts global_route route eco
 cts: $(LAYOUT_RESULTS)/cts.def
 global_route: $(LAYOUT_RESULTS)/global_route.def
 route: $(LAYOUT_RESULTS)/route.def
+eco: $(LAYOUT_RESULTS)/eco.def
 
 $(LAYOUT_RESULTS)/cts.def: $(FLOW_BUILD)/stamps/cts
 	@mkdir -p $(LOGS)
@@ -126,6 +131,12 @@ $(LAYOUT_RESULTS)/route.def: $(FLOW_BUILD)/stamps/route
 	@mkdir -p $(LOGS)
 	$(call layout_recipe,flow/route.tcl,$(LOGS)/route.log)
 	@grep -E "^STAGE|^Design area|^ROUTE" $(LOGS)/route.log
+
+# The last hold repair and the fill, on the routed layout
+$(LAYOUT_RESULTS)/eco.def: $(FLOW_BUILD)/stamps/eco
+	@mkdir -p $(LOGS)
+	$(call layout_recipe,flow/eco.tcl,$(LOGS)/eco.log)
+	@grep -E "^STAGE|^Design area|^ROUTE|^FILL [0-9]" $(LOGS)/eco.log
 
 # FINAL VIEWS
 # Everything that is handed off is written under build/, and nothing is copied into the repository. Each view is read
@@ -226,8 +237,8 @@ $(FINAL)/$(TOP).png: $(FINAL)/$(TOP).def $(FLOW_BUILD)/stamps/handoff
 	QT_QPA_PLATFORM=offscreen $(OPEN_LAYOUT_TOOL) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 
 # Bump sites for the drop analysis, printed as the [power] sources of the sign-off configuration.
-bumps: $(LAYOUT_RESULTS)/route.def
-	python3 flow/bump_sites.py $(LAYOUT_RESULTS)/route.def
+bumps: $(LAYOUT_RESULTS)/eco.def
+	python3 flow/bump_sites.py $(LAYOUT_RESULTS)/eco.def
 
 # The committed [power] sources against the sites of the final DEF, which the drop analysis reads.
 check-bumps: $(FINAL)/$(TOP).def

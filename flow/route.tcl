@@ -20,13 +20,6 @@ if {$antennas > 0} {
     detailed_route_within 1200 -output_drc $results/route_drc.rpt -droute_end_iter 64 -or_seed 1
 }
 
-# FILL
-# Fillers alone close the rows, in both flavours, because a gap beside an SLVT cell takes an SLVT filler. Decap cells
-# placed after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement
-
 # ROUTER VIOLATIONS
 set violations 0
 if {[file exists $results/route_drc.rpt]} {

@@ -1,6 +1,6 @@
 set corners [list $::env(VIEW_CORNER)]
 source [file join [file dirname [info script]] setup.tcl]
-read_db $results/route.odb
+read_db $results/eco.odb
 set final $::env(FLOW_FINAL)
 set view ${top}_$::env(VIEW_MODE)_$::env(VIEW_SUFFIX)
 

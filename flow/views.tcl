@@ -1,6 +1,6 @@
 set corners [list $::env(VIEW_CORNER)]
 source [file join [file dirname [info script]] setup.tcl]
-read_db $results/route.odb
+read_db $results/eco.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] timing.tcl]
 source [file join [file dirname [info script]] report.tcl]
