@@ -96,22 +96,22 @@ Ports                           Place                                        Lay
 Power grid
 ----------
 
-Cells are fed by M1 and M2 follow-pin rails and straps on M8 and M9, with the
-block's supply pins on M9. Signals use M2 to M7. The grid and the bump sites
-are derived in *Power grid and bump sites*.
+Cells are fed by M1 and M2 follow-pin rails, vertical M7 straps with a via
+stack at every rail crossing, a horizontal M8 mesh and vertical M9 straps,
+which are the block's supply pins. Signals use M2 to M7 and share M7 with the
+narrow straps there. The widths, pitches and the drop they give are derived
+in *Power grid and bump sites*.
 
-- M9 straps are 1.2 um wide, one of each net every 5.4 um. Every M2 rail
-  reaches each M9 strap that crosses it by a via stack.
-- M8 runs parallel to the rails, so an M8 strap over a rail would block the
-  stacks of the rails of the other net beside it. We draw the M8 straps
-  0.08 um wide midway between two rails (0.405 um above a row boundary), one
-  of each net every 10.8 um, and join them to M9 only. M9 carries the
-  current.
-- The macros' supply pins are M4 bars across their width. The M9 straps above
-  reach them by via stacks, and the 5.4 um pitch puts at least one strap of
-  each net over every macro.
-- Via arrays between M8 and M9, and the stacks from M2 and M4, use a cut
-  pitch of 0.114 um.
+- M9 straps are 0.62 um wide, one of each net every 2.7 um, with VSS 1.35 um
+  from VDD. The M7 straps (0.416 um, same pitch) run under them.
+- The M8 straps are 1.6 um wide, one of each net every 5.4 um. They carry the
+  current of the north band and the north-west corner sideways to the bumps.
+- Every M2 rail reaches each M7 strap of its net that crosses it by a stack.
+- The macros' supply pins are M4 bars across their width. A macro grid
+  crosses every bar with M5 straps (0.12 um every 1.08 um) and joins them to
+  M6 straps (0.288 um every 3.072 um), which meet the core's M7 straps.
+- Stacks and via arrays use a cut pitch of 0.114 um, which keeps the V6 to V8
+  arrays within their spacing.
 - M8 and M9 get the extraction rules' resistance (8.4e-3 and 8.9e-3 ohm per
   square), which the platform leaves out.
 

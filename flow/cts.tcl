@@ -20,10 +20,8 @@ repair_design_with_constant_ports
 detailed_placement
 
 # MACRO CLOCK GATES
-# Each macro port is clocked through a clock gate of its own. The tree builder would give these gates a tree of
-# their own, clocked well before the flops that the macros talk to, so their clock pins come off clk here and are
-# hung on the register tree once it stands.
-set macro_gates {}
+# Each macro port has a clock gate of its own. The gates stay on clk, so the tree balances the macros' clock pins
+# with the flops, and each takes a leaf buffer's drive: the RTL's ICGx1 drove the 25 fF clock pin with a 308 ps slew.
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach pin {rclk wclk} {
@@ -31,62 +29,40 @@ foreach inst [$block getInsts] {
         if {$gate eq "NULL" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} {
             error "[$inst getName]/$pin is not driven by a clock gate"
         }
-        set gate [$gate getInst]
-        set root [[$gate findITerm CLK] getNet]
-        [$gate findITerm CLK] disconnect
-        lappend macro_gates [list $gate $inst $pin [$root getName]]
+        [$gate getInst] swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
     }
 }
+
+# CLOCK GATES AT THEIR REGISTERS
+# Placement leaves a gate where its enable logic pulls it. Each gate moves to the middle of its registers and takes a
+# leaf buffer's drive, so the tree sees the delay behind it as that of a short branch and balances it against the free
+# leaves. Copies of the gates for each placement cluster, which put them at the flops' depth, met skew and hold with
+# fewer cells but cost 2.5 to 7 mW of clock power, because every copy's clock pin toggles on each edge.
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set moved 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set sinks [lmap term [[[$gate findITerm GCLK] getNet] getITerms] { if {[$term isInputSignal]} { set term } else continue }]
+    if {[llength $sinks] <= 1} continue
+    set x 0
+    set y 0
+    foreach term $sinks {
+        lassign [[$term getInst] getLocation] term_x term_y
+        incr x $term_x
+        incr y $term_y
+    }
+    $gate swapMaster $gate_master
+    $gate setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+    incr moved
+}
+puts "CLOCK gates: $moved moved to their registers"
+detailed_placement
 
 # CLOCK TREES
 # clk enters at the middle of the south edge and cfg_clk at its west end. The skew bound keeps the builder from
 # spending skew on timing, and the trees stay in LVT as the flops do.
 clock_tree_with_skew_limit 30 -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-
-# MACROS ON THE REGISTER TREE
-# A macro's clock gate takes the place of a leaf buffer: it goes on the input net of the leaf buffer nearest to the
-# macro's clock pin, so the macro is clocked at the flops' depth. The RTL's ICGx1 drove the 25 fF clock pin with a
-# 308 ps slew and 147 ps of delay, which clocked the banks 160 ps after the flops' mean, so each gate takes the drive
-# of a leaf buffer; the repair after the tree legalizes the wider cell.
-proc leaf_buffers {net} {
-    set leaves {}
-    set pending [list $net]
-    while {[llength $pending]} {
-        set pending [lassign $pending current]
-        foreach iterm [$current getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            if {[regexp {^BUF} [[$inst getMaster] getName]]} {
-                lappend pending [[$inst findITerm Y] getNet]
-            } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
-                set driver [$current getFirstOutput]
-                if {$driver ne "NULL" && [lsearch -exact $leaves [$driver getInst]] < 0} {
-                    lappend leaves [$driver getInst]
-                }
-            }
-        }
-    }
-    return $leaves
-}
-set dbu [$block getDbUnitsPerMicron]
-foreach item $macro_gates {
-    lassign $item gate macro pin root
-    lassign [[$macro findITerm $pin] getAvgXY] found pin_x pin_y
-    set nearest ""
-    foreach leaf [leaf_buffers [$block findNet $root]] {
-        lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$nearest eq "" || $distance < $best} {
-            set nearest $leaf
-            set best $distance
-        }
-    }
-    [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
-    $gate swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
-    puts [format "CLOCK %s/%s through %s beside %s, %.1f um away" [$macro getName] $pin [$gate getName] \
-        [$nearest getName] [expr {double($best) / $dbu}]]
-}
 
 # SCAN CHAINS BY CLOCK LEAF
 # The chains are stitched again, leaf by leaf, so that most links join two flops on one leaf net and need no hold
@@ -243,24 +219,26 @@ report_stage tree
 
 # TIMING REPAIR
 # The platform bars every sub-unit cell, the HB delay cells too. Hold repair may use those, because one of them
-# replaces several buffers on a scan link.
+# replaces several buffers on a scan link. The hold margin grows from 5 ps here to 8 ps on global routes and 11 ps on
+# the routed layout, where the estimates err least, so that few cells go in for slack that routing gives back.
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_design
 repair_timing -setup
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5
+repair_hold_to 5
 
 # SHIFT MODE HOLD
 # In shift mode the reset pins reach the flops straight through the synchronizers, and those paths are timed only
-# with the shift constraints loaded. The functional constraints then come back for the last setup pass.
+# with the shift constraints loaded. The functional constraints then come back for the last setup pass, which keeps
+# 20 ps in hand: the hold cells on global routes took up to 22 ps from paths that met with less.
 read_sdc [file join [file dirname $::env(FLOW_SDC)] shift.sdc]
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
-repair_timing -hold -hold_margin 5
+repair_hold_to 5
 set_dont_use $delay_cells
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin 20
 detailed_placement
 check_placement
 

@@ -16,15 +16,16 @@ estimate_parasitics -global_routing
 report_stage global
 
 # REPAIR ON GLOBAL ROUTES
+# Setup repair keeps 20 ps in hand for the hold cells that follow, which size the cells around them.
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -setup
+repair_timing -setup -setup_margin 20
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5
+repair_hold_to 8
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -32,7 +33,7 @@ global_route -end_incremental
 # SHIFT MODE HOLD
 read_sdc [file join [file dirname $::env(FLOW_SDC)] shift.sdc]
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 5
+repair_hold_to 8
 set_dont_use $delay_cells
 read_sdc $::env(FLOW_SDC)
 global_route -start_incremental
