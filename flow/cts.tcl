@@ -219,7 +219,7 @@ report_stage tree
 
 # TIMING REPAIR
 # The platform bars every sub-unit cell, the HB delay cells too. Hold repair may use those, because one of them
-# replaces several buffers on a scan link. The hold margin grows from 5 ps here to 8 ps on global routes and 11 ps on
+# replaces several buffers on a scan link. The hold margin grows from 5 ps here to 8 ps on global routes and 13 ps on
 # the routed layout, where the estimates err least, so that few cells go in for slack that routing gives back.
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_design

@@ -8,13 +8,14 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # HOLD ON EXTRACTED WIRES
 # Routing takes a few ps of hold slack from the global routes' estimate, so the last hold cells go in here, in shift
-# mode and then in functional mode, each time with the changed nets routed again.
+# mode and then in functional mode, each time with the changed nets routed again. The margin is 13 ps for a sign-off
+# hold slack of 10: the sign-off read the register port's input paths 2.5 ps worse than this extraction did.
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
 unset_dont_use $delay_cells
 read_sdc [file join [file dirname $::env(FLOW_SDC)] shift.sdc]
-repair_routed_hold 11 $platform/rcx_patterns.rules $results/eco_drc.rpt
+repair_routed_hold 13 $platform/rcx_patterns.rules $results/eco_drc.rpt
 read_sdc $::env(FLOW_SDC)
-repair_routed_hold 11 $platform/rcx_patterns.rules $results/eco_drc.rpt
+repair_routed_hold 13 $platform/rcx_patterns.rules $results/eco_drc.rpt
 set_dont_use $delay_cells
 
 source [file join [file dirname [info script]] fill.tcl]

@@ -1,7 +1,7 @@
 # ROWS OF FILLERS
 # Rows are cut around each macro with its halo, so the row next to a halo band has no gates beyond its edge; nor has a
 # row at the notch or at the core's top and bottom. New rows, which only fillers fill, close these edges (see GATE
-# ENDS): the whole band below and above each macro, and one row beyond every other open edge. FILL_EDGE_ROWS=0 leaves
+# ENDS): the whole band below and above each macro, and one row beyond the notch's edge. FILL_EDGE_ROWS=0 leaves
 # them out, which the check below then fails on.
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
@@ -93,6 +93,8 @@ proc uncovered {row_spans y start end} {
     return $open
 }
 
+set core_spans $row_spans
+
 # HALO BANDS
 # From each macro down and up to the first uncut row.
 set new_spans {}
@@ -110,14 +112,29 @@ foreach macro $macros {
 }
 
 # OTHER OPEN EDGES
+# A row beyond an edge has one rail of its own, which only a core row beside it at the same height ties to the grid.
+# Beyond the core's top and bottom there is none, so those edges stay open and the check below judges them.
+set open_edges {}
 foreach row $core_rows {
     set box [$row getBBox]
     foreach y [list [expr {[$box yMin] - $row_height}] [$box yMax]] {
         foreach gap [uncovered $row_spans $y [$box xMin] [$box xMax]] {
+            lassign $gap start end
+            set tied 0
+            foreach span [expr {[dict exists $core_spans $y] ? [dict get $core_spans $y] : {}}] {
+                if {[lindex $span 1] == $start || [lindex $span 0] == $end} { set tied 1 }
+            }
+            if {!$tied} {
+                lappend open_edges "([expr {$start / $micron}] to [expr {$end / $micron}], [expr {$y / $micron}])"
+                continue
+            }
             lappend new_spans [list $y {*}$gap "open edge"]
             dict lappend row_spans $y $gap
         }
     }
+}
+foreach edge $open_edges {
+    puts "FILL open edge left at $edge, with no core row beside it"
 }
 
 # NEW ROWS
