@@ -109,13 +109,29 @@ if {$candidate_ram ne ""} {
 }
 
 # KEEP-OUTS
+# The fill step closes the open row edges beside the macros with rows of fillers alone; those rows count only if a
+# cell other than a filler stands in them.
 set halo 1.0
 set crowded {}
+set filler_rows {}
+foreach row [$block getRows] {
+    if {[string match FILL_ROW_* [$row getName]]} { dict lappend filler_rows [[$row getBBox] yMin] $row }
+}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![dict exists $filler_rows [$box yMin]] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    foreach row [dict get $filler_rows [$box yMin]] {
+        if {[overlaps [box_um $box] [box_um [$row getBBox]]]} {
+            lappend crowded "[$inst getName] in [$row getName]"
+        }
+    }
+}
 foreach inst [concat $banks [list $candidate_ram]] {
     if {$inst eq ""} continue
     lassign [box_um [$inst getBBox]] x0 y0 x1 y1
     set keep_out [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
     foreach row [$block getRows] {
+        if {[string match FILL_ROW_* [$row getName]]} continue
         if {[overlaps [box_um [$row getBBox]] $keep_out]} {
             lappend crowded "[$inst getName] by [$row getName]"
             break

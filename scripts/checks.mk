@@ -97,18 +97,15 @@ tree-checks:
 	exit $$status
 
 # The skew bound applies at SS; FF is reported.
-check-clock-tree: $(foreach corner,$(TREE_CORNERS),$(FINAL)/$(TOP)_$(corner).spef)
+check-clock-tree: $(foreach corner,$(TREE_CORNERS),check-clock-tree-$(corner))
+
+check-clock-tree-%: $(FINAL)/$(TOP)_%.spef
 	@mkdir -p $(TREE_DIR)
-	@failed=0; \
-	for corner in $(TREE_CORNERS); do \
-	    if [ $$corner = ss ]; then libs="$(SYNTH_LIBS)"; bound=$(CLOCK_SKEW_BOUND_PS); else libs="$(FAST_LIBS)"; bound=; fi; \
-	    CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_SKEW_BOUND_PS=$$bound CLOCK_DEF=$(FINAL)/$(TOP).def \
-	        CLOCK_SPEF=$(FINAL)/$(TOP)_$$corner.spef CLOCK_SDC=constraints/func.sdc CLOCK_REPORT=$(TREE_DIR)/clock_$$corner.rpt \
-	        timeout $(CHECK_TIMEOUT) $(OPEN_LAYOUT_TOOL) -no_splash scripts/clock_tree_report.tcl > $(TREE_DIR)/clock_$$corner.log 2>&1; \
-	    code=$$?; grep -E '^CLOCK' $(TREE_DIR)/clock_$$corner.log; \
-	    ( (exit $$code); $(call verdict,clock_tree_$$corner,$(TREE_DIR)/clock_$$corner.log) ) || failed=1; \
-	done; \
-	exit $$failed
+	@CLOCK_CORNER=$* CLOCK_LIBS="$(call corner_libs,$*)" CLOCK_SKEW_BOUND_PS=$(if $(filter ss,$*),$(CLOCK_SKEW_BOUND_PS)) \
+	    CLOCK_DEF=$(FINAL)/$(TOP).def CLOCK_SPEF=$< CLOCK_SDC=constraints/func.sdc CLOCK_REPORT=$(TREE_DIR)/clock_$*.rpt \
+	    timeout $(CHECK_TIMEOUT) $(OPEN_LAYOUT_TOOL) -no_splash scripts/clock_tree_report.tcl > $(TREE_DIR)/clock_$*.log 2>&1; \
+	    code=$$?; grep -E '^CLOCK' $(TREE_DIR)/clock_$*.log; \
+	    (exit $$code); $(call verdict,clock_tree_$*,$(TREE_DIR)/clock_$*.log)
 
 # Hold cells by the pin that their chain ends on, with the clock skew that each class makes up for, at FF in the
 # functional mode. In shift mode the timer passes no rising edge through a clock gate whose test enable is held, so
