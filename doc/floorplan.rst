@@ -35,7 +35,7 @@ Macro area (seven)             1,507 um2
 Bounding box                   242.244 x 161.480 um
 Core L                         28,471 um2
 Starting utilization           53.8%
-Utilization after routing      58.6%
+Utilization after routing      57.3%  (run 18)
 =============================  =================
 
 The box is well above the planned 190 x 127 um, since the netlist holds

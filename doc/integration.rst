@@ -4,8 +4,8 @@ Tenorite-CPF integration notes
 Tenorite-CPF is handed to the chip as a hard block, an L-shaped ASAP7 layout
 with its abstract, netlist, parasitics, constraints and timing models. These
 notes give what the chip team needs to place it, feed it, time it and test
-it. Figures come from sign-off run 15, ``make signoff`` in a fresh clone
-of commit ca61606, and from the views that its ``make handoff`` wrote.
+it. Figures come from sign-off run 18, ``make signoff`` in a fresh clone
+of commit dc92ee1, and from the views that its ``make handoff`` wrote.
 
 Outline
 -------
@@ -100,10 +100,10 @@ a 16 um pad.
 A different bump map changes the drop.
 
 The specification allows a static drop of 3% on each rail inside the block,
-from the bumps to the cells, at the workload's power (24.0 mW at TT in
-sign-off run 15). This is the block's share of the chip's budget, because
+from the bumps to the cells, at the workload's power (24.2 mW at TT in
+sign-off run 18). This is the block's share of the chip's budget, because
 the drop from the package to the bumps adds to it, and the chip must keep
-its own share within the rest. Sign-off run 15 measured 0.75% on VDD and
+its own share within the rest. Sign-off run 18 measured 0.71% on VDD and
 0.78% on VSS.
 
 Clocks and port timing
@@ -112,20 +112,30 @@ Clocks and port timing
 ===========  ========  =======  ====================  ====================  =============
 Clock        Function  Shift    Insertion at SS (ps)  Insertion at FF (ps)  Pin cap at SS
 ===========  ========  =======  ====================  ====================  =============
-``clk``      1.0 GHz   100 MHz  196 to 307            115 to 186            7.9 fF
-``cfg_clk``  125 MHz   100 MHz  53 to 57              32 to 35              2.5 fF
+``clk``      1.0 GHz   100 MHz  216 to 256            127 to 155            10.2 fF
+``cfg_clk``  125 MHz   100 MHz  54 to 57              32 to 35              2.3 fF
 ===========  ========  =======  ====================  ====================  =============
 
 ``clk`` and ``cfg_clk`` are asynchronous in the functional mode (``func``). In
 shift the tester drives one 100 MHz clock into both ports. The insertion
 delays are the earliest and latest register clock arrivals of the timing
-models at zero input slew, derates included; the latest ``clk`` pins are the
-macros' clock pins behind their clock gates, which the tree reaches 35 to
-76 ps after the flops' mean at SS. In sign-off run 15 the registers
-on port paths were clocked within 18.0 ps (``clk``) and 1.0 ps (``cfg_clk``) of
-their clock's mean arrival in ``func`` at SS, and within 51.0 ps in shift,
-against 5% of the period. The clock skew was 70.7 ps, most of it
-between branches behind the lanes' stage clock gates and free branches.
+models at zero input slew, derates included. Without the derates the tree
+reaches the ``clk`` pins at 254 to 281 ps at SS (mean 263 ps) and at 142 to
+165 ps at FF (mean 151 ps), the macros' clock pins included, which stand
+at 259 to 277 ps and 150 to 155 ps behind their clock gates
+(``make tree-checks``). The skew over all ``clk`` pins is thus 27.2 ps at
+SS and 22.4 ps at FF; the sign-off's figure over the flops is 26.9 ps. In
+sign-off run 18 the registers on port paths were clocked within 8.8 ps
+(``clk``) and 0.5 ps (``cfg_clk``) of their clock's mean arrival in
+``func`` at SS, and within 14.2 ps in shift, against 5% of the period.
+
+Each clock gate with more than one register stands in the middle of its
+registers, and the tree balances the branch behind it against the free
+leaves. The 14 macro clock gates are leaves of the same tree with a leaf
+buffer's drive. Hold was repaired to a 13 ps margin on the extracted
+layout, which the sign-off read as +10.6 ps at FF in both modes. That
+leaves room for the few picoseconds by which hold inside a block can read
+worse in the chip's flat timing.
 
 Port budgets count from the mean clock arrival at the block's registers, so
 the chip's clock must reach the block's port registers and its own at the
@@ -152,8 +162,8 @@ and every output carries 4 fF.
 The hand-off constraints resolve the budgets into numbers. The flow's
 constraints count them from the clock arrival at the register nearest the
 mean, which differs by corner, so each mode has one file for each corner. At
-SS that register's clock arrives at 224.2 to 263.5 ps (``clk``) and 58.6 to
-68.6 ps (``cfg_clk``), at FF at 131.6 to 151.3 ps and 34.8 to 40.2 ps. The
+SS that register's clock arrives at 237.0 to 276.9 ps (``clk``) and 58.3 to
+68.1 ps (``cfg_clk``), at FF at 136.9 to 158.5 ps and 34.4 to 39.7 ps. The
 late arrival is added to an input's maximum delay and taken off an output's
 minimum delay, and the early arrival is used for the other two.
 
@@ -216,18 +226,18 @@ read fails or finds the view wrong. The read-back scripts are
 View                                Contents                                   Read-back and result
 ==================================  =========================================  ========================================
 ``tenorite_cpf.gds``                layout merged with the cell layouts,       KLayout: one top cell, bounding box
-                                    fakeregfiles as their LEF abstracts        equal to the die, 172 standard-cell
+                                    fakeregfiles as their LEF abstracts        equal to the die, 170 standard-cell
                                                                                masters and 26 vias resolved, the two
                                                                                fakeregfiles empty
 ``tenorite_cpf.lef``                abstract of the L                          OpenROAD ``read_lef``: size equals the
                                                                                box, nothing in the notch, 240 pins
                                                                                as the DEF's ports, every signal pin
                                                                                on the outline, VDD and VSS on M9
-``tenorite_cpf.v``                  netlist without fill and tap cells         OpenSTA link: 98,958 instances, equal
+``tenorite_cpf.v``                  netlist without fill and tap cells         OpenSTA link: 97,248 instances, equal
                                                                                to the DEF's non-physical components
 ``tenorite_cpf_ss.spef``,           parasitics at SS and FF                    OpenSTA: every loaded net annotated,
-``tenorite_cpf_ff.spef``                                                       108,723 of 108,880 driven nets
-                                                                               (99.86%)
+``tenorite_cpf_ff.spef``                                                       107,019 of 107,178 driven nets
+                                                                               (99.85%)
 ``tenorite_cpf_func_ss.sdc`` and    constraints by mode and corner             OpenSTA with netlist and SPEF:
 three more (``func``, ``shift`` at                                             ``check_setup`` clean, no warning
 ``ss``, ``ff``)
@@ -241,16 +251,18 @@ the cell LEFs class as ``CORE SPACER`` or ``CORE WELLTAP``:
 ==========================  =========
 Master                      Instances
 ==========================  =========
-``FILLER_ASAP7_75t_L``      347,806
-``FILLER_ASAP7_75t_SL``     32,134
-``FILLERxp5_ASAP7_75t_L``   25,443
-``FILLERxp5_ASAP7_75t_SL``  3,337
+``FILLER_ASAP7_75t_L``      351,717
+``FILLER_ASAP7_75t_SL``     34,700
+``FILLERxp5_ASAP7_75t_L``   24,407
+``FILLERxp5_ASAP7_75t_SL``  3,627
 ``TAPCELL_ASAP7_75t_L``     4,343
-Total                       413,063
+Total                       418,794
 ==========================  =========
 
 The tie cells (438 ``TIEHIx1`` and 22 ``TIELOx1``) stay in the netlist.
-The DEF holds no decap cells.
+The DEF holds no decap cells. The fill step adds 32 rows of fillers alone in
+the halo bands below and above the macros and beyond the notch's edge, so
+that no row edge beside them is open; the rows are named ``FILL_ROW_*``.
 
 Read back with their netlist and SPEF, the hand-off constraints time the
 block as follows.
@@ -258,14 +270,17 @@ block as follows.
 =====  ======  ==============  =============
 Mode   Corner  Setup WNS (ps)  Hold WNS (ps)
 =====  ======  ==============  =============
-func   SS      23.3            19.3
-func   FF      237.9           5.2
-shift  SS      661.3           19.3
-shift  FF      810.0           5.2
+func   SS      19.8            27.1
+func   FF      254.4           8.6
+shift  SS      653.7           27.1
+shift  FF      805.7           8.6
 =====  ======  ==============  =============
 
-Sign-off run 15 gave 31.6 ps of setup slack at SS and 5.4 ps of hold slack
-at FF on its own extraction.
+Sign-off run 18 gave 29.9 ps of setup slack at SS and 10.6 ps of hold slack
+at FF on its own extraction. The hand-off constraints read hold 2 ps worse
+at FF, because their port budgets count from another register near the
+mean arrival than the sign-off's; the worst ends are the register port's
+inputs.
 
 Corners and models
 ~~~~~~~~~~~~~~~~~~
@@ -291,9 +306,10 @@ not at the port. OpenSTA passes no clock edge through an ICG whose SE is
 held at 1, which left 27,037 endpoints unclocked with the port held. The
 clock gates' SE is then timed as a gating check from the port.
 
-The SPEF has no entry for 157 full-adder outputs that drive nothing (147
-``FAx1_ASAP7_75t_L`` CON, 6 ``FAx1_ASAP7_75t_SL`` CON, 4
-``FAx1_ASAP7_75t_SL`` SN). Every net with a load is annotated.
+The SPEF has no entry for 159 full-adder outputs that drive nothing (148
+``FAx1_ASAP7_75t_L`` CON, 2 ``FAx1_ASAP7_75t_L`` SN, 4
+``FAx1_ASAP7_75t_SL`` CON, 5 ``FAx1_ASAP7_75t_SL`` SN). Every net with a
+load is annotated.
 
 Typical-only macro views
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -311,21 +327,17 @@ on the typical-only views and the abstracts, and are estimates.
 Open items
 ----------
 
-These stand as of sign-off run 15 (commit ca61606), which signed the block
-off with nothing in the pending list. They are not failures of the sign-off
-but limits of what it shows.
+These stand as of sign-off run 18 (commit dc92ee1), which signed the block
+off. The pending list holds two targets of release 1.1 that were missed,
+6,288 hold cells against 4,000 and 24.16 mW against 24.0 mW; neither is a
+limit of the specification. The rest are not failures of the sign-off but
+limits of what it shows.
 
 - The bump map is an assumption until the chip fixes it, and the drop
   figures rest on it.
 - The fakeregfiles have typical-only timing and no layout. The GDS holds
   them as empty cells, so the chip's DRC and LVS need the real macros.
-- Hold slack at FF is 5.4 ps. Hold inside a block can read a few
-  picoseconds worse in the chip's flat timing.
-- The clock skew is 70.7 ps, because the tree balances the lanes'
-  stage clock gates only coarsely against free branches; hold repair put
-  about 7,000 hold cells on data pins between stages for it. The macros'
-  clock pins arrive 35 to 76 ps after the flops' mean at SS, and their
-  timing rests on typical-only views.
+- The macros' clock timing rests on typical-only views.
 - The sign-off's DRC ran on 85 of the die's 425 windows, its default draw.
   Its equivalence check rests 2,129 of 49,618 compare points on random
   cycles; the project's own equivalence proof covers the placed netlist.

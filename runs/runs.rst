@@ -26,6 +26,7 @@ P2    bf0c3a2 (1)   place       +30.2   0      -5.8   n/a       n/a      18,088 
 7     95ecd6a       final       +17.3   0      +4.9   0         30       16,679 (58.6)
 13    06156e7 (2)   final       +23.9   0      +5.7   0         30       16,508 (58.0)
 15    ca61606 (2)   final       +23.3   0      +5.2   0         30       16,490 (57.9)
+18    dc92ee1 (3)   final       +19.8   0      +12.9  0         30       16,429 (57.7)
 ====  ============  ==========  ======  =====  =====  ========  =======  ===============
 
 - (1) The netlist of the first RTL, with 31-stage lanes (105,465 cells at
@@ -36,6 +37,9 @@ P2    bf0c3a2 (1)   place       +30.2   0      -5.8   n/a       n/a      18,088 
   the 1.6 um M8 straps and the scan chains stitched by clock leaf. Its
   flow took 1 min 41 s to the detailed route and 2 min 49 s for the views
   on eight threads (``CPUS=0-7 THREADS=8``).
+- (3) The same netlist, with the clock gates moved to their registers and
+  kept on the tree, the hold margins of release 1.1 and the ECO stage; its
+  trial layouts are in ``run17_clock_tree``. Hold is after the ECO stage.
 - Runs P1 and P2: the first timing-driven placements on the L outline with
   the banks as mirrored pairs. P2 stitched the eight chains after a first
   placement. Both were within the 50 ps allowance before the tree, so the
@@ -97,6 +101,8 @@ Run   Commit    Setup    Hold    Drop   DRC markers       Checks       Verdict
 15    ca61606   +31.6    +5.4    0.78   0                 29           PASS
 16    2238930   +31.6    +5.4    0.78   0                 30           PASS,
                                                                        release
+17    be42de1   +29.9    +8.3    n/a    0                 26           FAIL
+18    dc92ee1   +29.9    +10.6   0.78   0                 29           PASS
 ====  ========  =======  ======  =====  ================  ===========  =======
 
 Runs 8 and 9 could not reach the drop analysis (an unreadable final netlist,
@@ -120,3 +126,7 @@ late with a 308 ps slew, and passed again from a fresh clone
 rows 13 and 15 of the first table, since ``make signoff`` rebuilds it.
 Run 16 is the release run of 1.0 (``run16_release``): the same figures
 under the release bars, with the record check passing.
+Runs 17 and 18 are release 1.1's clock tree (``run17_clock_tree``). Run 17
+failed grid, LVS and drop on filler rows beyond the core's top and bottom,
+whose outer rail reached no strap; run 18 passed with those rows left out,
+with a clock skew of 26.9 ps and 6,288 hold cells.
