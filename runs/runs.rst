@@ -103,6 +103,8 @@ Run   Commit    Setup    Hold    Drop   DRC markers       Checks       Verdict
                                                                        release
 17    be42de1   +29.9    +8.3    n/a    0                 26           FAIL
 18    dc92ee1   +29.9    +10.6   0.78   0                 29           PASS
+19    9380aa1   +29.9    +10.6   0.78   0                 30           PASS,
+                                                                       release
 ====  ========  =======  ======  =====  ================  ===========  =======
 
 Runs 8 and 9 could not reach the drop analysis (an unreadable final netlist,
@@ -129,4 +131,4 @@ under the release bars, with the record check passing.
 Runs 17 and 18 are release 1.1's clock tree (``run17_clock_tree``). Run 17
 failed grid, LVS and drop on filler rows beyond the core's top and bottom,
 whose outer rail reached no strap; run 18 passed with those rows left out,
-with a clock skew of 26.9 ps and 6,288 hold cells.
+with a clock skew of 26.9 ps and 6,288 hold cells. Run 19 is the release run of 1.1 (``run19_release``).

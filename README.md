@@ -119,12 +119,13 @@ coverage, mutants, equivalence and `bench_event_cycles` as they were.
 
 ## Release 1.1
 
-Release 1.1 is the commit that adds this section: the design of commit
-dc92ee1 with its notes and records. Its figures come from sign-off run 18
-(commit dc92ee1), which gave SIGNOFF PASS, and `runs/signoff.csv` is that
-run's. The release run, run 19, is `make signoff` with
-`SIGNOFF_ARGS=--release` in a fresh clone of the release commit; its record
-follows in `runs/`. `make handoff` writes the same views as in 1.0, from the
+Release 1.1 is commit 9380aa1: the design of commit dc92ee1 with its notes
+and records. Its figures come from sign-off run 18 (commit dc92ee1), which
+gave SIGNOFF PASS, and `runs/signoff.csv` is that run's. The release run,
+run 19, was `make signoff` with `SIGNOFF_ARGS=--release` in a fresh clone of
+commit 9380aa1: SIGNOFF PASS under the release bars (30 checks passed, the
+record check's 18 figures within 2% of run 18's), every own and tree check
+passing, and every figure equal to this README's (`runs/run19_release.rst`). `make handoff` writes the same views as in 1.0, from the
 ECO stage's layout. `doc/integration.rst` gives 1.1's insertion delays,
 skew and hold margin.
 
@@ -178,7 +179,8 @@ block off.
 `build/` holds every result and is not committed. `.ci/run` installs what it
 needs and runs the landing checks (`make test`, placement, the flow and
 floorplan checks, equivalence and the early sign-off); with an empty `HOME`
-it took 18 min 33 s on three cores at commit be42de1. Set `CPUS` and
+it took 18 min 33 s on three cores at commit be42de1 and 18 min 46 s at
+commit 9380aa1. Set `CPUS` and
 `THREADS` to pin a run's cores (default `0-3` and 4). A complete
 `make signoff` took 58 minutes on twelve cores in run 18 (13 for the flow and
 views, 37 for the sign-off command, the rest for the own checks).
