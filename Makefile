@@ -47,6 +47,7 @@ signoff: $(SIGNOFF_LAYOUT)
 	@$(MAKE) --no-print-directory -s own-checks $(FINAL_CHECK_INPUTS) || echo own_checks >> $(SIGNOFF_FAILURES)
 	@$(MAKE) --no-print-directory -s check-floorplan FLOORPLAN_STAGES='floorplan place final' || echo floorplan_checks >> $(SIGNOFF_FAILURES)
 	@$(MAKE) --no-print-directory -s tree-checks || echo tree_checks >> $(SIGNOFF_FAILURES)
+	@$(MAKE) --no-print-directory -s power-table || echo power_table >> $(SIGNOFF_FAILURES)
 	@if [ -s $(SIGNOFF_FAILURES) ]; then echo "FAIL sign-off: $$(paste -s -d ' ' $(SIGNOFF_FAILURES))"; exit 1; fi
 
 # LAYOUT PICTURE FOR THE README

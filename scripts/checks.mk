@@ -119,3 +119,20 @@ check-hold-cells: $(FINAL)/$(TOP)_ff.spef
 	    timeout $(CHECK_TIMEOUT) $(OPEN_LAYOUT_TOOL) -no_splash scripts/hold_cells.tcl > $(TREE_DIR)/hold_cells.log 2>&1; \
 	    code=$$?; grep -E '^HOLD' $(TREE_DIR)/hold_cells.log; \
 	    (exit $$code); $(call verdict,hold_cells,$(TREE_DIR)/hold_cells.log)
+
+# POWER TABLE
+# Workload power at TT by unit and by cell class, from the sign-off's instance table on the final netlist. A trial
+# is compared against another run with POWER_TABLE_BEFORE="TABLE NETLIST".
+POWER_DIR := $(CHECKS_DIR)/power
+POWER_TABLE_TSV ?= $(SIGNOFF_OUT)/full/power/instances.tsv
+POWER_TABLE_NETLIST ?= $(FINAL)/$(TOP).v
+POWER_TABLE_BEFORE ?=
+
+.PHONY: power-table
+
+power-table:
+	@mkdir -p $(POWER_DIR)
+	@timeout $(CHECK_TIMEOUT) $(PINNED) python3 scripts/power_table.py $(POWER_TABLE_TSV) $(POWER_TABLE_NETLIST) \
+	    $(if $(POWER_TABLE_BEFORE),--before $(POWER_TABLE_BEFORE)) > $(POWER_DIR)/power_table.log 2>&1; \
+	    code=$$?; grep -vE '^(PASS|FAIL) power table:' $(POWER_DIR)/power_table.log; \
+	    (exit $$code); $(call verdict,power table,$(POWER_DIR)/power_table.log)
