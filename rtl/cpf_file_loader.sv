@@ -177,13 +177,21 @@ module cpf_file_loader (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (event_start) begin
-            event_slot     <= start_slot;
-            event_bit      <= start_event;
-            positive_count <= view_positive;
-            negative_count <= view_negative;
-        end
+    // The event's counts take a clock only at its start.
+    logic event_clk;
+
+    cpf_clock_gate u_event_gate (
+        .clk         (clk),
+        .enable      (event_start),
+        .test_enable (scan_en),
+        .gated_clk   (event_clk)
+    );
+
+    always_ff @(posedge event_clk) begin
+        event_slot     <= start_slot;
+        event_bit      <= start_event;
+        positive_count <= view_positive;
+        negative_count <= view_negative;
     end
 
     always_ff @(posedge clk) begin

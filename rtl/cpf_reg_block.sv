@@ -2,6 +2,7 @@
 module cpf_reg_block (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        request_pending,
     input  logic        request_write,
@@ -77,16 +78,49 @@ module cpf_reg_block (
     end
 
     // STATISTICS
-    always_ff @(posedge clk) begin
+    // Each counter takes a clock only in reset and when it counts.
+    logic [3:0] count_enable;
+    logic [3:0] count_clk;
+
+    assign count_enable = {4{!rst_n}} | {vertex_dropped, track_dropped, candidate_written, trailer_written};
+
+    for (genvar k = 0; k < 4; k++) begin : g_count_gate
+        cpf_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (count_enable[k]),
+            .test_enable (scan_en),
+            .gated_clk   (count_clk[k])
+        );
+    end
+
+    always_ff @(posedge count_clk[0]) begin
         if (!rst_n) begin
-            events       <= '0;
-            candidates   <= '0;
-            track_drops  <= '0;
+            events <= '0;
+        end else begin
+            events <= events + 32'(trailer_written);
+        end
+    end
+
+    always_ff @(posedge count_clk[1]) begin
+        if (!rst_n) begin
+            candidates <= '0;
+        end else begin
+            candidates <= candidates + 32'(candidate_written);
+        end
+    end
+
+    always_ff @(posedge count_clk[2]) begin
+        if (!rst_n) begin
+            track_drops <= '0;
+        end else begin
+            track_drops <= track_drops + 32'(track_dropped);
+        end
+    end
+
+    always_ff @(posedge count_clk[3]) begin
+        if (!rst_n) begin
             vertex_drops <= '0;
         end else begin
-            events       <= events + 32'(trailer_written);
-            candidates   <= candidates + 32'(candidate_written);
-            track_drops  <= track_drops + 32'(track_dropped);
             vertex_drops <= vertex_drops + 32'(vertex_dropped);
         end
     end

@@ -121,37 +121,70 @@ module cpf_sector_writer (
     end
 
     // COUNTS PER SLOT AND SECTOR
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            slot_positive <= '0;
-            slot_negative <= '0;
-            slot_drops    <= '0;
-            slot_tracks   <= '0;
-        end else begin
-            for (int slot = 0; slot < 4; slot++) begin
+    // Each slot's counts take a clock only in reset, at its release and while its event's words come in.
+    logic [6:0] tracks_next;
+    logic [7:0] drops_next;
+    logic       drops_full;
+
+    assign tracks_next = slot_tracks[input_slot] + 7'd1;
+    assign drops_next  = slot_drops[input_slot] + 8'd1;
+    assign drops_full  = (slot_drops[input_slot] == 8'hff);
+
+    for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+        logic            count_enable;
+        logic            count_clk;
+        logic [5:0][4:0] positive_q;
+        logic [5:0][4:0] negative_q;
+        logic [7:0]      drops_q;
+        logic [6:0]      tracks_q;
+
+        assign count_enable = !rst_n || (slot_release && (slot_release_index == 2'(slot)))
+                              || (input_valid && (input_slot == 2'(slot)));
+
+        cpf_clock_gate u_count_gate (
+            .clk         (clk),
+            .enable      (count_enable),
+            .test_enable (scan_en),
+            .gated_clk   (count_clk)
+        );
+
+        always_ff @(posedge count_clk) begin
+            if (!rst_n) begin
+                positive_q <= '0;
+                negative_q <= '0;
+                drops_q    <= '0;
+                tracks_q   <= '0;
+            end else begin
                 if (slot_release && (slot_release_index == 2'(slot))) begin
-                    slot_positive[slot] <= '0;
-                    slot_negative[slot] <= '0;
-                    slot_drops[slot]    <= '0;
-                    slot_tracks[slot]   <= '0;
+                    positive_q <= '0;
+                    negative_q <= '0;
+                    drops_q    <= '0;
+                    tracks_q   <= '0;
                 end
-            end
-            for (int s = 0; s < 6; s++) begin
-                if (store && (input_sector == 3'(s))) begin
-                    if (positive) begin
-                        slot_positive[input_slot][s] <= count_positive + 5'd1;
-                    end else begin
-                        slot_negative[input_slot][s] <= count_negative + 5'd1;
+                if (input_slot == 2'(slot)) begin
+                    for (int s = 0; s < 6; s++) begin
+                        if (store && (input_sector == 3'(s))) begin
+                            if (positive) begin
+                                positive_q[s] <= count_positive + 5'd1;
+                            end else begin
+                                negative_q[s] <= count_negative + 5'd1;
+                            end
+                        end
+                    end
+                    if (store) begin
+                        tracks_q <= tracks_next;
+                    end
+                    if (drop && !drops_full) begin
+                        drops_q <= drops_next;
                     end
                 end
             end
-            if (store) begin
-                slot_tracks[input_slot] <= slot_tracks[input_slot] + 7'd1;
-            end
-            if (drop && (slot_drops[input_slot] != 8'hff)) begin
-                slot_drops[input_slot] <= slot_drops[input_slot] + 8'd1;
-            end
         end
+
+        assign slot_positive[slot] = positive_q;
+        assign slot_negative[slot] = negative_q;
+        assign slot_drops[slot]    = drops_q;
+        assign slot_tracks[slot]   = tracks_q;
     end
 
     // BANK WRITE

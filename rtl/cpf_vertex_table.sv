@@ -2,6 +2,7 @@
 module cpf_vertex_table (
     input  logic                 clk,
     input  logic                 rst_n,
+    input  logic                 scan_en,
 
     input  logic                 vtx_valid,
     output logic                 vtx_ready,
@@ -62,11 +63,28 @@ module cpf_vertex_table (
     assign store     = is_vertex && !count[3];
     assign drop      = is_vertex && count[3];
 
-    always_ff @(posedge clk) begin
+    // Each list takes a clock only when a vertex is stored into it.
+    logic [1:0] list_clk;
+
+    for (genvar k = 0; k < 2; k++) begin : g_list_gate
+        cpf_clock_gate u_list_gate (
+            .clk         (clk),
+            .enable      (store && (input_slot == 1'(k))),
+            .test_enable (scan_en),
+            .gated_clk   (list_clk[k])
+        );
+    end
+
+    always_ff @(posedge list_clk[0]) begin
         for (int entry = 0; entry < 8; entry++) begin
             if (store && !input_slot && (count[2:0] == 3'(entry))) begin
                 vtx_z_slot0[entry] <= input_z;
             end
+        end
+    end
+
+    always_ff @(posedge list_clk[1]) begin
+        for (int entry = 0; entry < 8; entry++) begin
             if (store && input_slot && (count[2:0] == 3'(entry))) begin
                 vtx_z_slot1[entry] <= input_z;
             end

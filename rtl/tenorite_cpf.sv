@@ -238,6 +238,7 @@ module tenorite_cpf #(
     cpf_vertex_table u_vertex (
         .clk                (clk),
         .rst_n              (core_rst_n),
+        .scan_en            (scan_en),
         .vtx_valid          (vtx_valid),
         .vtx_ready          (vertex_ready),
         .vtx_z              (vtx_z),
@@ -259,6 +260,7 @@ module tenorite_cpf #(
     cpf_event_ctrl u_event (
         .clk             (clk),
         .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
         .slot_closed     (slot_closed),
         .list_ready      (list_ready),
         .event_done      (event_done),
@@ -538,6 +540,7 @@ module tenorite_cpf #(
     cpf_reg_block u_registers (
         .clk               (clk),
         .rst_n             (core_rst_n),
+        .scan_en           (scan_en),
         .request_pending   (request_pending),
         .request_write     (request_write),
         .request_address   (request_address),
