@@ -5,6 +5,8 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] timing.tcl]
 source [file join [file dirname [info script]] report.tcl]
 set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+set db [ord::get_db]
 
 # HOLD ON EXTRACTED WIRES
 # Routing takes a few ps of hold slack from the global routes' estimate, so the last hold cells go in here, in shift
@@ -17,6 +19,50 @@ repair_routed_hold 13 $platform/rcx_patterns.rules $results/eco_drc.rpt
 read_sdc $::env(FLOW_SDC)
 repair_routed_hold 13 $platform/rcx_patterns.rules $results/eco_drc.rpt
 set_dont_use $delay_cells
+
+# LEAKAGE RECOVERY
+# Setup repair left SLVT cells on paths that no longer need them. Each SLVT cell whose output has more setup slack
+# than a threshold takes its LVT twin, which differs only in the threshold implant, so no wire moves. The threshold
+# falls in steps, so that the cells of one path don't all go in one batch, and a cell whose output then drops below
+# the floor goes back. The floor is 30 ps at SS on this extraction, against the sign-off's target of 25.
+proc output_slack {inst} {
+    set worst 1e9
+    foreach term [$inst getITerms] {
+        if {![$term isOutputSignal]} continue
+        set slack [get_property [get_pins [$inst getName]/[[$term getMTerm] getName]] slack_max]
+        if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+report_stage before_recovery
+set floor 30
+set kept {}
+foreach threshold {150 120 100 90 80 70 60 55 50 45 40 35} {
+    set batch {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match *_ASAP7_75t_SL $master] || [string match FILLER* $master] || [dict exists $kept $inst]} continue
+        set twin [$db findMaster "[string range $master 0 end-2]L"]
+        if {$twin ne "NULL" && [output_slack $inst] > $threshold} {
+            lappend batch $inst $master
+        }
+    }
+    foreach {inst master} $batch {
+        $inst swapMaster [$db findMaster "[string range $master 0 end-2]L"]
+    }
+    set back 0
+    foreach {inst master} $batch {
+        if {[output_slack $inst] < $floor} {
+            $inst swapMaster [$db findMaster $master]
+            dict set kept $inst 1
+            incr back
+        }
+    }
+    puts [format "RECOVERY threshold %d ps: %d cells to LVT, %d back, setup WNS %.1f ps" $threshold \
+        [expr {[llength $batch] / 2 - $back}] $back [expr {1e12 * [sta::worst_slack_cmd max]}]]
+}
+report_stage recovery
 
 source [file join [file dirname [info script]] fill.tcl]
 
