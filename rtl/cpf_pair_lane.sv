@@ -102,7 +102,7 @@ module cpf_pair_lane (
 
     // DATA CLOCKS
     // Stage k loads only behind a pair in stage k - 1, and its labels also behind a marker.
-    // Stage 8 loads behind every tested pair, to keep the compare of the test out of the gate enable.
+    // Stage 8 loads only behind a pair that passes the test, which most pairs fail.
     logic [LATENCY:1] data_enable, label_enable;
     logic [LATENCY:1] data_clk, label_clk;
 
@@ -110,7 +110,11 @@ module cpf_pair_lane (
     assign label_enable[1] = (in_valid || in_marker) && !stall;
 
     for (genvar k = 2; k <= LATENCY; k++) begin : g_enable
-        assign data_enable[k]  = g_valid[k-1].valid_q && !stall;
+        if (k == 8) begin : g_test
+            assign data_enable[k] = g_valid[k-1].valid_q && pass && !stall;
+        end else begin : g_ride
+            assign data_enable[k] = g_valid[k-1].valid_q && !stall;
+        end
         assign label_enable[k] = (g_valid[k-1].valid_q || g_valid[k-1].marker_q) && !stall;
     end
 
