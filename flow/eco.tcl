@@ -87,3 +87,13 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $re
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end > $results/eco_hold_ends.rpt
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1 > $results/eco_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/eco_limits.rpt
+
+# PORT SLACK
+source [file join [file dirname [info script]] port_slack.tcl]
+foreach corner $corners {
+    report_port_slack func [dict get {slow ss fast ff} $corner] $corner
+}
+read_sdc [file join [file dirname $::env(FLOW_SDC)] shift.sdc]
+foreach corner $corners {
+    report_port_slack shift [dict get {slow ss fast ff} $corner] $corner
+}

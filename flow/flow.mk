@@ -46,9 +46,10 @@ PLACE_SCRIPTS := flow/setup.tcl flow/timing.tcl flow/place.tcl flow/scan_stitch.
 CTS_SCRIPTS := $(LAYOUT_HOOKS) flow/setup.tcl flow/timing.tcl flow/report.tcl flow/cts.tcl
 GLOBAL_ROUTE_SCRIPTS := $(LAYOUT_HOOKS) flow/setup.tcl flow/timing.tcl flow/report.tcl flow/global_route.tcl
 ROUTE_SCRIPTS := $(LAYOUT_HOOKS) flow/setup.tcl flow/timing.tcl flow/report.tcl flow/route.tcl
-ECO_SCRIPTS := $(LAYOUT_HOOKS) flow/setup.tcl flow/timing.tcl flow/report.tcl flow/eco.tcl flow/fill.tcl
+ECO_SCRIPTS := $(LAYOUT_HOOKS) flow/setup.tcl flow/timing.tcl flow/report.tcl flow/eco.tcl flow/fill.tcl flow/port_slack.tcl \
+    flow/port_groups.txt
 HANDOFF_SCRIPTS := flow/gds.py flow/views.tcl flow/abstract.py flow/handoff_sdc.py flow/timing_model.tcl flow/picture.tcl \
-    $(wildcard flow/readback_*)
+    flow/port_slack.tcl flow/port_groups.txt $(wildcard flow/readback_*)
 FINAL_SCRIPTS := $(LAYOUT_HOOKS) flow/setup.tcl flow/timing.tcl flow/report.tcl flow/final.tcl flow/views.tcl flow/gds.py
 
 # CONTENT STAMPS
@@ -217,6 +218,7 @@ $(FINAL)/$(TOP)_%.sdc: $(FINAL)/$(TOP)_ss.arrival $(FINAL)/$(TOP)_ff.arrival $(C
 	    --arrivals $(FINAL)/$(TOP)_$(call view_corner,$*).arrival --out $@
 	@READBACK_LIBS="$(call corner_libs,$(call view_corner,$*))" READBACK_NETLIST=$(FINAL)/$(TOP).v \
 	    READBACK_SPEF=$(FINAL)/$(TOP)_$(call view_corner,$*).spef READBACK_SDC=$@ \
+	    READBACK_MODE=$(call view_mode,$*) READBACK_CORNER=$(call view_corner,$*) \
 	    $(READBACK_TIMER) flow/readback_sdc.tcl > $(LOGS)/readback_sdc_$*.log 2>&1; \
 	    $(call readback_verdict,sdc,$(LOGS)/readback_sdc_$*.log,$@)
 
@@ -228,6 +230,11 @@ $(FINAL)/$(TOP)_%.lib: $(FINAL)/$(TOP)_%.sdc $(FLOW_BUILD)/stamps/handoff
 	@READBACK_LIB=$@ READBACK_DEF=$(FINAL)/$(TOP).def $(READBACK_TIMER) flow/readback_liberty.tcl \
 	    > $(LOGS)/readback_liberty_$*.log 2>&1; \
 	    $(call readback_verdict,liberty,$(LOGS)/readback_liberty_$*.log,$@)
+	@READBACK_LIBS="$(call corner_libs,$(call view_corner,$*))" READBACK_LIB=$@ READBACK_NETLIST=$(FINAL)/$(TOP).v \
+	    READBACK_SDC=$(FINAL)/$(TOP)_$*.sdc READBACK_WRAPPER=$(FINAL)/$(TOP)_$*.chip.v \
+	    READBACK_MODE=$(call view_mode,$*) READBACK_CORNER=$(call view_corner,$*) \
+	    $(READBACK_TIMER) flow/readback_model.tcl > $(LOGS)/readback_model_$*.log 2>&1; \
+	    $(call readback_verdict,model,$(LOGS)/readback_model_$*.log,$@)
 	@echo "READBACK START" > $(LOGS)/readback_yosys_$*.log; \
 	    taskset -c $(CPUS) yosys -p "read_liberty -lib $@" >> $(LOGS)/readback_yosys_$*.log 2>&1 \
 	    && echo "PASS yosys: $(@F) read as a cell library" >> $(LOGS)/readback_yosys_$*.log; \

@@ -1,4 +1,5 @@
 set top $::env(TOP)
+source [file join [file dirname [info script]] port_slack.tcl]
 
 foreach lib $::env(READBACK_LIBS) {
     read_liberty $lib
@@ -20,4 +21,5 @@ set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
 set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
 puts [format "SDC %s setup WNS %.1f hold WNS %.1f ps, %d clocks" [file tail $::env(READBACK_SDC)] $setup $hold \
     [llength [all_clocks]]]
+report_port_slack $::env(READBACK_MODE) $::env(READBACK_CORNER)
 puts "PASS sdc: [file tail $::env(READBACK_SDC)] read with the netlist and parasitics"

@@ -136,3 +136,14 @@ power-table:
 	    $(if $(POWER_TABLE_BEFORE),--before $(POWER_TABLE_BEFORE)) > $(POWER_DIR)/power_table.log 2>&1; \
 	    code=$$?; grep -vE '^(PASS|FAIL) power table:' $(POWER_DIR)/power_table.log; \
 	    (exit $$code); $(call verdict,power table,$(POWER_DIR)/power_table.log)
+
+# PORT TIMING
+# Worst slack by port group, mode and corner in the flow's last stage, the timing models, the hand-off constraints
+# and a sign-off run, in one table. PORT_TOLERANCE is the largest spread in ps that passes.
+PORT_SIGNOFF ?= $(SIGNOFF_OUT)/full
+PORT_TOLERANCE ?= 1
+
+.PHONY: port-timing
+
+port-timing: $(HANDOFF_LIB)
+	@python3 scripts/port_timing.py --logs $(LOGS) --signoff $(PORT_SIGNOFF) --tolerance $(PORT_TOLERANCE)
