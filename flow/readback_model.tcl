@@ -36,15 +36,16 @@ read_verilog $wrapper_file
 link_design ${top}_chip
 
 # CONSTRAINTS
-# The hand-off constraints without what the model already holds or cannot hold: derates, which are inside its arcs,
-# and every line that names an object inside the block.
+# The hand-off constraints without the lines that name objects inside the block. The derates stay, because the
+# model's clock-to-output arcs carry none, and on the chip they apply to the model as they do to its own cells.
 set kept 0
 set constraints [open $::env(READBACK_SDC)]
 foreach line [split [read $constraints] \n] {
     set text [string trim $line]
     if {$text eq "" || [string match #* $text]} continue
     regexp {^(\S+)} $text -> command
-    if {$command in {create_clock set_clock_uncertainty set_propagated_clock set_driving_cell set_load set_input_delay set_output_delay}
+    if {$command in {create_clock set_clock_uncertainty set_propagated_clock set_driving_cell set_load set_input_delay set_output_delay
+        set_timing_derate}
         || ($command eq "set_case_analysis" && [string match {*\[get_ports *} $text])
         || [regexp {^set \w+ (\[get_ports .*\]|-?[0-9.]+)$} $text]} {
         eval $text
