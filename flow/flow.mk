@@ -48,8 +48,8 @@ GLOBAL_ROUTE_SCRIPTS := $(LAYOUT_HOOKS) flow/setup.tcl flow/timing.tcl flow/repo
 ROUTE_SCRIPTS := $(LAYOUT_HOOKS) flow/setup.tcl flow/timing.tcl flow/report.tcl flow/route.tcl
 ECO_SCRIPTS := $(LAYOUT_HOOKS) flow/setup.tcl flow/timing.tcl flow/report.tcl flow/eco.tcl flow/fill.tcl flow/port_slack.tcl \
     flow/port_groups.txt
-HANDOFF_SCRIPTS := flow/gds.py flow/views.tcl flow/abstract.py flow/handoff_sdc.py flow/timing_model.tcl flow/picture.tcl \
-    flow/port_slack.tcl flow/port_groups.txt $(wildcard flow/readback_*)
+HANDOFF_SCRIPTS := flow/gds.py flow/views.tcl flow/arrival.tcl flow/abstract.py flow/handoff_sdc.py flow/timing_model.tcl \
+    flow/picture.tcl flow/port_slack.tcl flow/port_groups.txt $(wildcard flow/readback_*)
 FINAL_SCRIPTS := $(LAYOUT_HOOKS) flow/setup.tcl flow/timing.tcl flow/report.tcl flow/final.tcl flow/views.tcl flow/gds.py
 
 # CONTENT STAMPS
@@ -202,10 +202,12 @@ $(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def $(FLOW_BUILD)/stamps/handoff
 	    $(call readback_verdict,gds,$(LOGS)/readback_gds.log,$@)
 
 # PARASITICS AND CLOCK ARRIVAL
-# One corner a session: with both loaded, the fast views took the slow corner's clock-to-output.
+# One corner a session: with both loaded, the fast views took the slow corner's clock-to-output. The extraction is
+# the sign-off's, so that the hand-off's parasitics and its port delays are those that the sign-off times.
 $(FINAL)/$(TOP)_%.spef $(FINAL)/$(TOP)_%.arrival: $(FINAL)/$(TOP).def $(FLOW_BUILD)/stamps/handoff
-	VIEW_CORNER=$(call corner_name,$*) VIEW_SUFFIX=$* $(call layout_recipe,flow/views.tcl,$(LOGS)/views_$*.log)
-	@grep -E "^STAGE|^ARRIVAL" $(LOGS)/views_$*.log
+	VIEW_LIBS="$(call corner_libs,$*)" VIEW_SUFFIX=$* $(OPEN_LAYOUT_TOOL) -no_splash flow/views.tcl > $(LOGS)/views_$*.log 2>&1 \
+	    || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+	@grep -E "^ARRIVAL" $(LOGS)/views_$*.log
 	@READBACK_LIBS="$(call corner_libs,$*)" READBACK_NETLIST=$(FINAL)/$(TOP).v READBACK_SPEF=$(FINAL)/$(TOP)_$*.spef \
 	    $(READBACK_TIMER) flow/readback_spef.tcl > $(LOGS)/readback_spef_$*.log 2>&1; \
 	    $(call readback_verdict,spef,$(LOGS)/readback_spef_$*.log,$(FINAL)/$(TOP)_$*.spef)

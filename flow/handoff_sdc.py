@@ -6,7 +6,7 @@ import textwrap
 
 parser = argparse.ArgumentParser()
 parser.add_argument("sdc")
-parser.add_argument("--arrivals", required=True, help="file of 'clock early late' lines in ps")
+parser.add_argument("--arrivals", required=True, help="file of 'clock early late register' lines in ps")
 parser.add_argument("--corner", required=True)
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -21,8 +21,10 @@ arrivals = {}
 with open(args.arrivals) as lines:
     for line in lines:
         if line.strip():
-            clock, early, late = line.split()
-            arrivals[clock] = {"early": float(early), "late": float(late)}
+            words = line.split()
+            if len(words) not in (3, 4):
+                fail("%s: cannot read '%s'" % (args.arrivals, line.strip()))
+            arrivals[words[0]] = {"early": float(words[1]), "late": float(words[2])}
 
 # FLATTEN
 # Files that the constraints source from their own folder are inlined. Anything else that is sourced belongs to an
@@ -79,8 +81,8 @@ while index < len(lines):
         times = " and ".join("%.1f to %.1f ps (%s)" % (arrival["early"], arrival["late"], clock)
                              for clock, arrival in sorted(arrivals.items()))
         note = ("At %s that register's clock arrives at %s. The late arrival is added to every input's -max and taken "
-                "off every output's -min, the early one added to every input's -min and taken off every output's -max."
-                % (args.corner.upper(), times))
+                "off every output's -max, the early one added to every input's -min and taken off every output's -min, "
+                "as a timer does with the register as reference pin." % (args.corner.upper(), times))
         output += ["# " + part for part in textwrap.wrap(note, 116)]
         continue
 
@@ -106,12 +108,13 @@ while index < len(lines):
                 fail("port delay of $%s, which is no number" % value[1:])
             value = numbers[value[1:]]
         clock = references[name]
-        # An input launches late on -max, an output captures early on -max, as with a reference pin.
-        late = (side == "max") == (command == "set_input_delay")
+        # With a reference pin the sign-off's timer takes the register's late arrival for every -max and its early
+        # arrival for every -min, at inputs and outputs alike.
+        late = side == "max"
         shift = arrivals[clock]["late" if late else "early"]
         if command == "set_output_delay":
             shift = -shift
-        output.append("%s -clock %s -%s %.1f %s" % (command, clock, side, float(value) + shift, rest))
+        output.append("%s -clock %s -%s %.2f %s" % (command, clock, side, float(value) + shift, rest))
         continue
 
     # OpenSTA passes no clock edge through an ICG whose SE is held at 1, so shift is held at the scan flops' SE pins

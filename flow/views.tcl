@@ -1,29 +1,24 @@
-set corners [list $::env(VIEW_CORNER)]
-source [file join [file dirname [info script]] setup.tcl]
-read_db $results/eco.odb
-set ::clock_tree_built 1
-source [file join [file dirname [info script]] timing.tcl]
-source [file join [file dirname [info script]] report.tcl]
+set platform $::env(PLATFORM_DIR)
 set final $::env(FLOW_FINAL)
-set view ${top}_$::env(VIEW_SUFFIX)
+set view $::env(TOP)_$::env(VIEW_SUFFIX)
+foreach lef $::env(FLOW_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(VIEW_LIBS) {
+    read_liberty $lib
+}
+read_def $final/$::env(TOP).def
 
 # PARASITICS
+# The sign-off's extraction, which the hand-off shares: the platform's rules, with its cut resistances.
+source $platform/setRC.tcl
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final/$view.spef
 read_spef $final/$view.spef
-report_stage $view
 
 # CLOCK ARRIVAL
-# The port budgets of the constraints count from the clock arrival at the register nearest the mean arrival. The
-# hand-off constraints give them as numbers, from that register's early and late arrival at this corner.
-set arrivals [open $final/$view.arrival w]
-foreach clock {clk cfg_clk} {
-    set reference [lindex [at_mean_arrival $clock] end]
-    with_output_to_variable text { report_arrival -digits 1 $reference }
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-        error "no rising arrival of $clock at [get_full_name $reference]"
-    }
-    puts $arrivals "$clock $early $late"
-    puts "ARRIVAL $view $clock early $early late $late ps at [get_full_name $reference]"
-}
-close $arrivals
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source [file join [file dirname [info script]] arrival.tcl]
+write_clock_arrivals $final/$view.arrival $view
