@@ -1,5 +1,9 @@
-set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
+foreach lib $::env(FLOW_FAST_LIBS) {
+    if {$lib ni $::env(FLOW_LIBS)} {
+        read_liberty $lib
+    }
+}
 read_db $results/route.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] timing.tcl]
@@ -8,15 +12,26 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# MODES BY CORNER
+# Each mode and corner is a scene of its own, as in the sign-off's sessions, so that the port delays of a corner count
+# from the register nearest the mean arrival at that corner. With both corners in one mode the constraints would pick
+# one register for both, and the router's timer takes that register's early arrival for an output's -max and its late
+# one for the -min, where the sign-off's timer does the opposite. The port delays are therefore numbers, from each
+# corner's reference register on the routed layout. Shift holds scan_en at the scan flops' SE pins.
+set scenes {slow func ss FLOW_LIBS fast func ff FLOW_FAST_LIBS shift_slow shift ss FLOW_LIBS shift_fast shift ff FLOW_FAST_LIBS}
+foreach {scene mode corner libraries} $scenes {
+    set_mode ${mode}_$corner
+    read_sdc $results/eco_${mode}_$corner.sdc
+    define_scene $scene -mode ${mode}_$corner -liberty $::env($libraries)
+}
+set corners {slow fast shift_slow shift_fast}
+
 # HOLD ON EXTRACTED WIRES
-# Routing takes a few ps of hold slack from the global routes' estimate, so the last hold cells go in here, in shift
-# mode and then in functional mode, each time with the changed nets routed again. The margin is 13 ps for a sign-off
-# hold slack of 10: the sign-off read the register port's input paths 2.5 ps worse than this extraction did.
+# Routing takes a few ps of hold slack from the global routes' estimate, so the last hold cells go in here, in both
+# modes at once, with the changed nets routed again. The margin is the sign-off's 10 ps and 3 ps more, because the
+# sign-off's extraction reads register-to-register hold up to 2.8 ps worse than this one near the margin.
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
 unset_dont_use $delay_cells
-read_sdc [file join [file dirname $::env(FLOW_SDC)] shift.sdc]
-repair_routed_hold 13 $platform/rcx_patterns.rules $results/eco_drc.rpt
-read_sdc $::env(FLOW_SDC)
 repair_routed_hold 13 $platform/rcx_patterns.rules $results/eco_drc.rpt
 set_dont_use $delay_cells
 
@@ -90,10 +105,22 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/
 
 # PORT SLACK
 source [file join [file dirname [info script]] port_slack.tcl]
-foreach corner $corners {
-    report_port_slack func [dict get {slow ss fast ff} $corner] $corner
+foreach {scene mode corner libraries} $scenes {
+    report_port_slack $mode $corner $scene
 }
-read_sdc [file join [file dirname $::env(FLOW_SDC)] shift.sdc]
-foreach corner $corners {
-    report_port_slack shift [dict get {slow ss fast ff} $corner] $corner
+
+# REFERENCE DRIFT
+# The reference registers' arrivals after the hold cells, against those on the routed layout that set the port delays
+foreach {scene corner} {slow ss fast ff} {
+    set arrivals [open $results/route_$corner.arrival]
+    foreach line [split [string trim [read $arrivals]] \n] {
+        lassign $line clock early late register
+        with_output_to_variable text [list report_arrival -scene $scene -digits 2 [get_pins $register]]
+        if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> now_early now_late]} {
+            error "no rising arrival of $clock at $register"
+        }
+        puts [format "ARRIVAL eco %s %s drift early %.2f late %.2f ps at %s" $corner $clock \
+            [expr {$now_early - $early}] [expr {$now_late - $late}] $register]
+    }
+    close $arrivals
 }

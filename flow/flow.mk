@@ -48,6 +48,7 @@ GLOBAL_ROUTE_SCRIPTS := $(LAYOUT_HOOKS) flow/setup.tcl flow/timing.tcl flow/repo
 ROUTE_SCRIPTS := $(LAYOUT_HOOKS) flow/setup.tcl flow/timing.tcl flow/report.tcl flow/route.tcl
 ECO_SCRIPTS := $(LAYOUT_HOOKS) flow/setup.tcl flow/timing.tcl flow/report.tcl flow/eco.tcl flow/fill.tcl flow/port_slack.tcl \
     flow/port_groups.txt
+ECO_SDC := $(foreach mode,func shift,$(foreach corner,ss ff,$(LAYOUT_RESULTS)/eco_$(mode)_$(corner).sdc))
 HANDOFF_SCRIPTS := flow/gds.py flow/views.tcl flow/arrival.tcl flow/abstract.py flow/handoff_sdc.py flow/timing_model.tcl \
     flow/picture.tcl flow/port_slack.tcl flow/port_groups.txt $(wildcard flow/readback_*)
 FINAL_SCRIPTS := $(LAYOUT_HOOKS) flow/setup.tcl flow/timing.tcl flow/report.tcl flow/final.tcl flow/views.tcl flow/gds.py
@@ -78,8 +79,8 @@ $(FLOW_BUILD)/stamps/global_route: $(LAYOUT_RESULTS)/cts.def FORCE
 $(FLOW_BUILD)/stamps/route: $(LAYOUT_RESULTS)/global_route.def FORCE
 	$(call stamp,$(LAYOUT_VERSION),$(LAYOUT_RESULTS)/global_route.def $(CONSTRAINTS) $(ROUTE_SCRIPTS))
 
-$(FLOW_BUILD)/stamps/eco: $(LAYOUT_RESULTS)/route.def FORCE
-	$(call stamp,$(LAYOUT_VERSION),$(LAYOUT_RESULTS)/route.def $(CONSTRAINTS) $(ECO_SCRIPTS))
+$(FLOW_BUILD)/stamps/eco: $(LAYOUT_RESULTS)/route.def $(ECO_SDC) FORCE
+	$(call stamp,$(LAYOUT_VERSION),$(LAYOUT_RESULTS)/route.def $(CONSTRAINTS) $(ECO_SDC) $(ECO_SCRIPTS))
 
 $(FLOW_BUILD)/stamps/final: $(LAYOUT_RESULTS)/eco.def FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(KLAYOUT_VERSION),$(LAYOUT_RESULTS)/eco.def $(CONSTRAINTS) $(FINAL_SCRIPTS))
@@ -132,6 +133,17 @@ $(LAYOUT_RESULTS)/route.def: $(FLOW_BUILD)/stamps/route
 	@mkdir -p $(LOGS)
 	$(call layout_recipe,flow/route.tcl,$(LOGS)/route.log)
 	@grep -E "^STAGE|^Design area|^ROUTE" $(LOGS)/route.log
+
+# PORT BUDGETS OF THE ECO STAGE
+# The ECO stage times each corner in a mode of its own, whose port delays count from the register nearest the mean
+# arrival at that corner, measured on the routed layout one corner a session, as the sign-off measures it.
+$(LAYOUT_RESULTS)/route_%.arrival: $(LAYOUT_RESULTS)/route.def flow/route_arrival.tcl flow/arrival.tcl
+	ARRIVAL_CORNER=$(call corner_name,$*) ARRIVAL_SUFFIX=$* $(call layout_recipe,flow/route_arrival.tcl,$(LOGS)/route_arrival_$*.log)
+	@grep -E "^ARRIVAL" $(LOGS)/route_arrival_$*.log
+
+$(LAYOUT_RESULTS)/eco_%.sdc: $(LAYOUT_RESULTS)/route_ss.arrival $(LAYOUT_RESULTS)/route_ff.arrival $(CONSTRAINTS) flow/handoff_sdc.py
+	python3 flow/handoff_sdc.py constraints/$(call view_mode,$*).sdc --corner $(call view_corner,$*) \
+	    --arrivals $(LAYOUT_RESULTS)/route_$(call view_corner,$*).arrival --out $@
 
 # The last hold repair and the fill, on the routed layout
 $(LAYOUT_RESULTS)/eco.def: $(FLOW_BUILD)/stamps/eco
