@@ -4,8 +4,9 @@ Tenorite-CPF integration notes
 Tenorite-CPF is handed to the chip as a hard block, an L-shaped ASAP7 layout
 with its abstract, netlist, parasitics, constraints and timing models. These
 notes give what the chip team needs to place it, feed it, time it and test
-it. Figures come from sign-off run 18, ``make signoff`` in a fresh clone
-of commit dc92ee1, and from the views that its ``make handoff`` wrote.
+it. Figures come from sign-off run 21, ``make signoff`` in a fresh clone
+of commit 1556bc9 (release 1.2), and from the views that its
+``make handoff`` wrote.
 
 Outline
 -------
@@ -100,10 +101,10 @@ a 16 um pad.
 A different bump map changes the drop.
 
 The specification allows a static drop of 3% on each rail inside the block,
-from the bumps to the cells, at the workload's power (24.2 mW at TT in
-sign-off run 18). This is the block's share of the chip's budget, because
+from the bumps to the cells, at the workload's power (21.8 mW at TT in
+sign-off run 21). This is the block's share of the chip's budget, because
 the drop from the package to the bumps adds to it, and the chip must keep
-its own share within the rest. Sign-off run 18 measured 0.71% on VDD and
+its own share within the rest. Sign-off run 21 measured 0.71% on VDD and
 0.78% on VSS.
 
 Clocks and port timing
@@ -112,28 +113,29 @@ Clocks and port timing
 ===========  ========  =======  ====================  ====================  =============
 Clock        Function  Shift    Insertion at SS (ps)  Insertion at FF (ps)  Pin cap at SS
 ===========  ========  =======  ====================  ====================  =============
-``clk``      1.0 GHz   100 MHz  216 to 256            127 to 155            10.2 fF
-``cfg_clk``  125 MHz   100 MHz  54 to 57              32 to 35              2.3 fF
+``clk``      1.0 GHz   100 MHz  201 to 246            119 to 151            10.3 fF
+``cfg_clk``  125 MHz   100 MHz  54 to 58              33 to 36              2.4 fF
 ===========  ========  =======  ====================  ====================  =============
 
 ``clk`` and ``cfg_clk`` are asynchronous in the functional mode (``func``). In
 shift the tester drives one 100 MHz clock into both ports. The insertion
 delays are the earliest and latest register clock arrivals of the timing
 models at zero input slew, derates included. Without the derates the tree
-reaches the ``clk`` pins at 254 to 281 ps at SS (mean 263 ps) and at 142 to
-165 ps at FF (mean 151 ps), the macros' clock pins included, which stand
-at 259 to 277 ps and 150 to 155 ps behind their clock gates
-(``make tree-checks``). The skew over all ``clk`` pins is thus 27.2 ps at
-SS and 22.4 ps at FF; the sign-off's figure over the flops is 26.9 ps. In
-sign-off run 18 the registers on port paths were clocked within 8.8 ps
-(``clk``) and 0.5 ps (``cfg_clk``) of their clock's mean arrival in
-``func`` at SS, and within 14.2 ps in shift, against 5% of the period.
+reaches the ``clk`` pins at 240 to 271 ps at SS (mean 255 ps) and at 135 to
+161 ps at FF (mean 147 ps), the macros' clock pins included, which stand
+at 253 to 262 ps and 144 to 154 ps behind their clock gates
+(``make tree-checks``, run 21). The skew over all ``clk`` pins is thus
+30.8 ps at SS and 26.3 ps at FF, equal to the sign-off's figure over the
+flops. In sign-off run 21 the registers on port paths were clocked within
+14.7 ps of their clock's mean arrival, against 5% of the period.
 
 Each clock gate with more than one register stands in the middle of its
 registers, and the tree balances the branch behind it against the free
 leaves. The 14 macro clock gates are leaves of the same tree with a leaf
 buffer's drive. Hold was repaired to a 13 ps margin on the extracted
-layout, which the sign-off read as +10.6 ps at FF in both modes. That
+layout, which the sign-off read as +10.6 ps at FF in both modes. The
+margin is the sign-off's 10 ps and 3 ps for the sign-off's extraction, which
+reads register hold up to 2.8 ps worse than the router's. That
 leaves room for the few picoseconds by which hold inside a block can read
 worse in the chip's flat timing.
 
@@ -159,13 +161,15 @@ Ports                                Clock        Budget, function    Budget, sh
 Every minimum delay is 0. Every input is driven by a ``BUFx4_ASAP7_75t_L``
 and every output carries 4 fF.
 
-The hand-off constraints resolve the budgets into numbers. The flow's
-constraints count them from the clock arrival at the register nearest the
-mean, which differs by corner, so each mode has one file for each corner. At
-SS that register's clock arrives at 237.0 to 276.9 ps (``clk``) and 58.3 to
-68.1 ps (``cfg_clk``), at FF at 136.9 to 158.5 ps and 34.4 to 39.7 ps. The
-late arrival is added to an input's maximum delay and taken off an output's
-minimum delay, and the early arrival is used for the other two.
+The hand-off constraints resolve the budgets into numbers. They count them
+from the clock arrival at the sign-off's own reference register, the one
+nearest the mean arrival, found on the sign-off's extraction one corner a
+session, so each mode has one file for each corner. At SS that register's
+clock arrives at 231.0 to 267.4 ps (``clk``) and 59.4 to 69.6 ps
+(``cfg_clk``), at FF at 133.2 to 155.4 ps and 35.4 to 41.0 ps. The late
+arrival is added to every input's maximum delay and taken off every
+output's maximum delay, and the early arrival is used for both minimum
+delays, as the sign-off's timer does with a reference pin.
 
 Resets
 ------
@@ -226,23 +230,25 @@ read fails or finds the view wrong. The read-back scripts are
 View                                Contents                                   Read-back and result
 ==================================  =========================================  ========================================
 ``tenorite_cpf.gds``                layout merged with the cell layouts,       KLayout: one top cell, bounding box
-                                    fakeregfiles as their LEF abstracts        equal to the die, 170 standard-cell
+                                    fakeregfiles as their LEF abstracts        equal to the die, 171 standard-cell
                                                                                masters and 26 vias resolved, the two
                                                                                fakeregfiles empty
 ``tenorite_cpf.lef``                abstract of the L                          OpenROAD ``read_lef``: size equals the
                                                                                box, nothing in the notch, 240 pins
                                                                                as the DEF's ports, every signal pin
                                                                                on the outline, VDD and VSS on M9
-``tenorite_cpf.v``                  netlist without fill and tap cells         OpenSTA link: 97,248 instances, equal
+``tenorite_cpf.v``                  netlist without fill and tap cells         OpenSTA link: 96,708 instances, equal
                                                                                to the DEF's non-physical components
-``tenorite_cpf_ss.spef``,           parasitics at SS and FF                    OpenSTA: every loaded net annotated,
-``tenorite_cpf_ff.spef``                                                       107,019 of 107,178 driven nets
-                                                                               (99.85%)
+``tenorite_cpf_ss.spef``,           parasitics at SS and FF, from the          OpenSTA: every loaded net annotated,
+``tenorite_cpf_ff.spef``            sign-off's extraction                      106,392 of 106,561 driven nets
+                                                                               (99.84%)
 ``tenorite_cpf_func_ss.sdc`` and    constraints by mode and corner             OpenSTA with netlist and SPEF:
 three more (``func``, ``shift`` at                                             ``check_setup`` clean, no warning
 ``ss``, ``ff``)
 ``tenorite_cpf_func_ss.lib`` and    timing models by mode and corner           OpenSTA ``read_liberty``: all 240 ports
-three more                                                                     as pins; Yosys ``read_liberty -lib``
+three more                                                                     as pins, and timed in a wrapper with
+                                                                               the hand-off port delays; Yosys
+                                                                               ``read_liberty -lib``
 ==================================  =========================================  ========================================
 
 The netlist leaves out the physical-only cells of the DEF, the masters that
@@ -251,12 +257,12 @@ the cell LEFs class as ``CORE SPACER`` or ``CORE WELLTAP``:
 ==========================  =========
 Master                      Instances
 ==========================  =========
-``FILLER_ASAP7_75t_L``      351,717
-``FILLER_ASAP7_75t_SL``     34,700
-``FILLERxp5_ASAP7_75t_L``   24,407
-``FILLERxp5_ASAP7_75t_SL``  3,627
+``FILLER_ASAP7_75t_L``      380,371
+``FILLER_ASAP7_75t_SL``     8,356
+``FILLERxp5_ASAP7_75t_L``   27,397
+``FILLERxp5_ASAP7_75t_SL``  948
 ``TAPCELL_ASAP7_75t_L``     4,343
-Total                       418,794
+Total                       421,415
 ==========================  =========
 
 The tie cells (438 ``TIEHIx1`` and 22 ``TIELOx1``) stay in the netlist.
@@ -265,22 +271,42 @@ the halo bands below and above the macros and beyond the notch's edge, so
 that no row edge beside them is open; the rows are named ``FILL_ROW_*``.
 
 Read back with their netlist and SPEF, the hand-off constraints time the
-block as follows.
+block as follows (run 21).
 
 =====  ======  ==============  =============
 Mode   Corner  Setup WNS (ps)  Hold WNS (ps)
 =====  ======  ==============  =============
-func   SS      19.8            27.1
-func   FF      254.4           8.6
-shift  SS      653.7           27.1
-shift  FF      805.7           8.6
+func   SS      37.3            27.3
+func   FF      266.9           10.6
+shift  SS      671.9           27.3
+shift  FF      809.4           10.6
 =====  ======  ==============  =============
 
-Sign-off run 18 gave 29.9 ps of setup slack at SS and 10.6 ps of hold slack
-at FF on its own extraction. The hand-off constraints read hold 2 ps worse
-at FF, because their port budgets count from another register near the
-mean arrival than the sign-off's; the worst ends are the register port's
-inputs.
+These equal sign-off run 21, whose SPEF the views carry. At the ports, the
+hand-off constraints give the sign-off's slack within 0.1 ps for every port
+group in both modes at SS and FF. The timing models, timed in a wrapper that
+applies the constraints' port delays, drivers and 5% derates, read as
+follows beside the sign-off (``func``, ps; ``make port-timing``):
+
+==========  =========  =========  =========  =========
+Ports       Setup SS   Setup SS   Hold FF    Hold FF
+            model      sign-off   model      sign-off
+==========  =========  =========  =========  =========
+trk_in      141.8      140.6      10.4       12.2
+trk_ready   170.5      172.8      112.7      111.4
+vtx_in      316.7      315.4      9.6        13.6
+vtx_ready   312.6      314.9      62.6       61.2
+cand_ready  170.3      172.6      12.8       14.6
+cand_out    71.8       74.0       36.9       35.5
+reg_in      4008.7     4008.8     12.1       12.3
+reg_out     4078.7     4078.9     40.8       40.7
+scan_in     221.3      219.7      17.2       18.5
+scan_out    167.4      170.1      36.1       36.0
+==========  =========  =========  =========  =========
+
+The models are within 5 ps of the sign-off, and where they differ on hold
+at the inputs they read less slack. The chip must apply the 5% derates to
+the models' arcs, because their clock-to-output arcs carry none.
 
 Corners and models
 ~~~~~~~~~~~~~~~~~~
@@ -304,12 +330,15 @@ and in the reset pins, which reach the flops directly in shift.
 In the shift constraints ``scan_en`` is held at the scan flops' SE pins and
 not at the port. OpenSTA passes no clock edge through an ICG whose SE is
 held at 1, which left 27,037 endpoints unclocked with the port held. The
-clock gates' SE is then timed as a gating check from the port.
+clock gates' SE is then timed as a gating check from the port. The flow's
+ECO stage holds shift the same way. Its timer clocks every register in
+shift with either form (33,092 hold endpoints at FF), and it reads shift
+hold at FF as +12.3 ps where the sign-off reads +10.6 ps, because of the
+two extractions.
 
-The SPEF has no entry for 159 full-adder outputs that drive nothing (148
-``FAx1_ASAP7_75t_L`` CON, 2 ``FAx1_ASAP7_75t_L`` SN, 4
-``FAx1_ASAP7_75t_SL`` CON, 5 ``FAx1_ASAP7_75t_SL`` SN). Every net with a
-load is annotated.
+The SPEF has no entry for 169 full-adder outputs that drive nothing (165
+``CON`` and 4 ``SN`` pins of ``FAx1_ASAP7_75t_L``). Every net with a load
+is annotated.
 
 Typical-only macro views
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -327,11 +356,13 @@ on the typical-only views and the abstracts, and are estimates.
 Open items
 ----------
 
-These stand as of sign-off run 18 (commit dc92ee1), which signed the block
-off. The pending list holds two targets of release 1.1 that were missed,
-6,288 hold cells against 4,000 and 24.16 mW against 24.0 mW; neither is a
-limit of the specification. The rest are not failures of the sign-off but
-limits of what it shows.
+These stand as of sign-off run 21 (commit 1556bc9), which signed the block
+off at release 1.2. The pending list holds one target of release 1.1 that
+is still missed (hold cells, 5,548 against 4,000) and one of release 1.2
+(flow, models and sign-off within 1 ps at the ports: the hand-off
+constraints meet it, the models are up to 5.0 ps apart and the flow up to
+13.5 ps). Neither is a limit of the specification. The rest are not
+failures of the sign-off but limits of what it shows.
 
 - The bump map is an assumption until the chip fixes it, and the drop
   figures rest on it.
@@ -339,12 +370,14 @@ limits of what it shows.
   them as empty cells, so the chip's DRC and LVS need the real macros.
 - The macros' clock timing rests on typical-only views.
 - The sign-off's DRC ran on 85 of the die's 425 windows, its default draw.
-  Its equivalence check rests 2,129 of 49,618 compare points on random
+  Its equivalence check rests 2,148 of 49,618 compare points on random
   cycles; the project's own equivalence proof covers the placed netlist.
 - The timing models leave out exceptions with ``-through`` or ``-to``. The
   arcs of ``rst_n`` and ``cfg_rst_n`` are therefore ordinary setup and hold
   checks against their clocks, tighter than the constraints' bound to the
   synchronizers with no hold check.
+- The timing models' clock-to-output arcs carry no derates, so the chip
+  applies the 5% derates to the models as the hand-off constraints do.
 - The abstract has no ``OVERLAP`` layer (see Outline), and its pins carry no
   antenna values, since the kit's LEF has no antenna rules.
 - The shift constraints hold ``scan_en`` at the flops and not at the port,

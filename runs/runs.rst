@@ -27,6 +27,7 @@ P2    bf0c3a2 (1)   place       +30.2   0      -5.8   n/a       n/a      18,088 
 13    06156e7 (2)   final       +23.9   0      +5.7   0         30       16,508 (58.0)
 15    ca61606 (2)   final       +23.3   0      +5.2   0         30       16,490 (57.9)
 18    dc92ee1 (3)   final       +19.8   0      +12.9  0         30       16,429 (57.7)
+21    1556bc9 (4)   final       +30.4   0      +12.3  0         30       16,191 (56.9)
 ====  ============  ==========  ======  =====  =====  ========  =======  ===============
 
 - (1) The netlist of the first RTL, with 31-stage lanes (105,465 cells at
@@ -40,6 +41,10 @@ P2    bf0c3a2 (1)   place       +30.2   0      -5.8   n/a       n/a      18,088 
 - (3) The same netlist, with the clock gates moved to their registers and
   kept on the tree, the hold margins of release 1.1 and the ECO stage; its
   trial layouts are in ``run17_clock_tree``. Hold is after the ECO stage.
+- (4) The netlist with the clock gates on the free-clock register groups
+  and lane stage 8 gated by the tangency test (87,461 cells at synthesis),
+  the leakage recovery and the ECO stage's scenes by mode and corner; its
+  trials are in ``run20_power``.
 - Runs P1 and P2: the first timing-driven placements on the L outline with
   the banks as mirrored pairs. P2 stitched the eight chains after a first
   placement. Both were within the 50 ps allowance before the tree, so the
@@ -105,6 +110,9 @@ Run   Commit    Setup    Hold    Drop   DRC markers       Checks       Verdict
 18    dc92ee1   +29.9    +10.6   0.78   0                 29           PASS
 19    9380aa1   +29.9    +10.6   0.78   0                 30           PASS,
                                                                        release
+20    28aee5d   +34.7    +10.7   0.78   0                 29           FAIL
+                                                                       (record)
+21    1556bc9   +37.3    +10.6   0.78   0                 29           PASS
 ====  ========  =======  ======  =====  ================  ===========  =======
 
 Runs 8 and 9 could not reach the drop analysis (an unreadable final netlist,
@@ -131,4 +139,7 @@ under the release bars, with the record check passing.
 Runs 17 and 18 are release 1.1's clock tree (``run17_clock_tree``). Run 17
 failed grid, LVS and drop on filler rows beyond the core's top and bottom,
 whose outer rail reached no strap; run 18 passed with those rows left out,
-with a clock skew of 26.9 ps and 6,288 hold cells. Run 19 is the release run of 1.1 (``run19_release``).
+with a clock skew of 26.9 ps and 6,288 hold cells. Run 19 is the release run of 1.1 (``run19_release``). Run 20 is
+``make signoff`` on release 1.2's trial layout, which failed only the
+record check on its new power figure, and run 21 is release 1.2's record
+run from a fresh clone, at 21.80 mW (``run20_power``).

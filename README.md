@@ -13,39 +13,67 @@ L-shaped outline whose north-east quarter belongs to the vertex finder.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed design of sign-off run 18 (drawn by `make picture`,
+The picture is the routed design of sign-off run 21 (drawn by `make picture`,
 reduced by `make layout-picture`). The six sector banks stand in mirrored
 pairs on the north edge, the candidate buffer at the middle of the south
 edge.
 
 ## Targets and results
 
-Figures come from sign-off run 18, `make signoff` in a fresh clone of commit
-dc92ee1 (release 1.1), unless a row names another source. Run records are in
+Figures come from sign-off run 21, `make signoff` in a fresh clone of commit
+1556bc9 (release 1.2), unless a row names another source. Run records are in
 `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | setup slack +29.9 ps, TNS 0 | sign-off run 18 |
-| Hold at FF | 10 ps uncertainty | hold slack +10.6 ps in `func` and `shift` | sign-off run 18 |
-| Register clock, scan shift | 125 MHz, 100 MHz | met in `func` and `shift` at SS, TT and FF | sign-off run 18 |
-| Port budgets | tracks 400 ps, vertices 350 ps, candidates 500 ps, register port 3.6 ns | met; skew at port registers 8.8 ps (clk, SS) | sign-off run 18 |
-| Worst-case event | at most 300 cycles | 239 cycles (`bench_event_cycles`) | sign-off run 18, bench `workload` |
-| Cells | about 51,000 planned, ceiling 102,000 | 86,850 synthesized, 97,241 placed | sign-off run 18 |
-| Outline | L, 1.5:1 box, NE quarter removed | 242.244 x 161.480 um box (39,118 um2), frozen | sign-off run 18 |
-| Utilization over the L | 54% at the start | 53.8% at the floorplan, 57.3% routed (cells and macros without fill or taps, over the core L) | floorplan checks, run 18 |
-| SLVT share | at most 32% of cells | 15.2% (14,810 of 97,241) | own check, run 18 |
-| Layers | signals M2 to M7 | signals on M2 to M7; power on the M1 and M2 rails, the M7 straps, a macro grid on M5 and M6, and the M8 and M9 mesh; 0 opens, shorts or rule violations | sign-off run 18 |
-| Static IR drop | at most 3% per rail | VDD 0.71%, VSS 0.78% | sign-off run 18 |
-| DRC | no class beyond a stock block's | pass (85 of 425 windows), no `GATE.S.1` marker | sign-off run 18 |
-| LVS | pins and ports on their nets | pass | sign-off run 18 |
-| Power (workload, TT) | reported | 24.2 mW | sign-off run 18 |
-| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | sign-off run 18 |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | sign-off run 18 |
+| Core clock at SS (0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | setup slack +37.3 ps, TNS 0 | sign-off run 21 |
+| Hold at FF | 10 ps uncertainty | hold slack +10.6 ps in `func` and `shift` | sign-off run 21 |
+| Register clock, scan shift | 125 MHz, 100 MHz | met in `func` and `shift` at SS, TT and FF | sign-off run 21 |
+| Port budgets | tracks 400 ps, vertices 350 ps, candidates 500 ps, register port 3.6 ns | met; skew at port registers 14.7 ps | sign-off run 21 |
+| Worst-case event | at most 300 cycles | 239 cycles (`bench_event_cycles`) | sign-off run 21, bench `workload` |
+| Cells | about 51,000 planned, ceiling 102,000 | 87,461 synthesized, 96,701 placed | sign-off run 21 |
+| Outline | L, 1.5:1 box, NE quarter removed | 242.244 x 161.480 um box (39,118 um2), frozen | sign-off run 21 |
+| Utilization over the L | 54% at the start | 53.9% at the floorplan, 56.9% routed (cells, taps and macros without fill, over the core L) | floorplan checks, run 21 |
+| SLVT share | at most 32% of cells | 3.8% (3,696 of 96,701) | own check, run 21 |
+| Layers | signals M2 to M7 | signals on M2 to M7; power on the M1 and M2 rails, the M7 straps, a macro grid on M5 and M6, and the M8 and M9 mesh; 0 opens, shorts or rule violations | sign-off run 21 |
+| Static IR drop | at most 3% per rail | VDD 0.71%, VSS 0.78% | sign-off run 21 |
+| DRC | no class beyond a stock block's | pass (85 of 425 windows), no `GATE.S.1` marker | sign-off run 21 |
+| LVS | pins and ports on their nets | pass | sign-off run 21 |
+| Power (workload, TT) | reported | 21.8 mW (13.8 mW without the macros' fixed 8.0 mW; by unit and class in `doc/power.rst`) | sign-off run 21 |
+| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | sign-off run 21 |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | sign-off run 21 |
 
 Figures that touch the register-file macros rest on their typical-only
 views and are estimates, and so are power and IR drop, where the macros
 count only as the specification's 1.2 mW and 0.8 mW.
+
+Release 1.2 recovered workload power at its causes, against release 1.1
+(run 18), with the power table of `make power-table` as the measure.
+
+| Figure | 1.1 (run 18) | 1.2 target | 1.2 (run 21) |
+|---|---|---|---|
+| Workload power at TT (the sign-off's `power`) | 24.16 mW | at most 22.5 mW | 21.80 mW, met |
+| The design's own power (without the macros' fixed 8.0 mW) | 16.16 mW | at most 14.5 mW | 13.80 mW, met |
+| Unattributed power | 4.79 mW of unnamed logic | at most 2% of the design's own | 0.00 mW, met |
+| Placed cells | 97,241 | at most 97,241 | 96,701, met |
+| Setup slack at SS | +29.9 ps | at least +25 ps | +37.3 ps, met |
+| Hold slack at FF, `func` and `shift` | +10.6 ps | at least +10 ps | +10.6 ps, met |
+| Clock skew over all `clk` pins at SS, macros included | 27.2 ps | at most 35 ps | 30.8 ps, met |
+| Flow, models and sign-off at the ports | 2 to 55 ps apart | within 1 ps | hand-off constraints 0.1 ps, models 5.0 ps, flow 13.5 ps; missed (pending) |
+| Everything else that 1.1 passes | pass | pass | pass |
+
+Two thirds of the saving came from clock gates on register groups that ran
+on the free clock while they held (writer, vertex lists, event snapshot,
+statistics counters and loader counts, -1.34 mW with the leakage recovery),
+and one third from lane stage 8, which now takes a clock only behind pairs
+that pass the tangency test (-1.02 mW). The ECO stage swaps SLVT cells with
+30 ps of setup in hand to LVT (SLVT share 15.2 to 3.8%). The hand-off
+constraints now count the port budgets from the sign-off's own reference
+register on the sign-off's extraction and match it within 0.1 ps; the
+router's extraction and timer keep the flow up to 13.5 ps apart at the
+ports and its model writer keeps the models up to 5.0 ps apart, which three
+attempts did not close. `runs/run20_power.rst` gives the trials and the
+figures by unit and class.
 
 Release 1.1 had targets of its own, against release 1.0 (run 15). The skew
 is measured over every `clk` clock pin, the macros' included, by
@@ -64,17 +92,20 @@ The hold-cell count gave way to the hold margin: at 1.0's 5 ps margin the
 same tree needed about 4,700 cells, and copies of the clock gates at their
 registers met the count but took the power to 26.5 to 31.0 mW. Power rose by
 0.12 mW through 184 more clock buffers and more SLVT cells from setup repair
-with 20 ps in hand. Both stand in `signoff/pending` with their causes, and
+with 20 ps in hand. Both stood in `signoff/pending` with their causes, and
 `runs/run17_clock_tree.rst` gives every trial and the figures by unit.
+Release 1.2 meets the power row (21.80 mW), which has left the pending list;
+the hold-cell row stays (5,548 cells in run 21).
 
 ## Status
 
-The block is **signed off** at release 1.1: sign-off run 18, one
-`make signoff` from a fresh clone of commit dc92ee1 on the committed files
-alone, ends with SIGNOFF PASS (29 checks passed; `frozen`, `antenna`,
-`rebuilt`, `levels` and `record` had nothing to judge), and every own check
-passes on the final netlist and DEF. `signoff/pending` holds the two missed
-targets of release 1.1 as the project's own rows, and no sign-off item.
+The block is **signed off** at release 1.2: sign-off run 21, one
+`make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit 1556bc9 on
+the committed files alone, ends with SIGNOFF PASS (29 checks passed;
+`frozen`, `antenna`, `rebuilt`, `levels` and `record` had nothing to judge),
+and every own check passes on the final netlist and DEF. `signoff/pending`
+holds one missed target of release 1.1 (hold cells) and one of release 1.2
+(port agreement) as the project's own rows, and no sign-off item.
 
 Closed: function (bench, gate-level simulation on both netlists, coverage,
 mutants), logic (size, equivalence, RTL match, structure, crossings), timing
@@ -83,8 +114,8 @@ routing, static IR drop, power, DRC, LVS, the throughput goal and the hand-off
 views (`make handoff`, each read back by its consumer). The own checks
 (floorplan targets on the floorplan, placed and final DEF, scan chains and
 shift through every chain, X after reset on RTL and netlist, SLVT share, the
-clock tree's latency and skew by branch and the hold cells by class) pass on
-the final layout. The sign-off command's `clocks` check judges the skew at
+clock tree's latency and skew by branch, the hold cells by class and the
+power table by unit and class) pass on the final layout. The sign-off command's `clocks` check judges the skew at
 port registers, so no own script does. The block is flat, so the command's
 timing is its flat timing.
 
@@ -95,33 +126,62 @@ ECO stage. The skew over all `clk` pins fell from 98.9 to 27.2 ps and the
 hold slack at FF rose from +5.4 to +10.6 ps. The fill step now closes the
 open row edges beside the macros and at the notch with rows of fillers,
 which removed the 11 `GATE.S.1` markers of 1.0 (`runs/run17_clock_tree.rst`).
-Earlier, run 13 closed the static drop with clock gates on the macro ports,
+Release 1.2 took the workload power from 24.16 to 21.80 mW with clock gates
+on the register groups that held on the free clock, a clock gate on lane
+stage 8 behind the tangency test and a leakage recovery in the ECO stage,
+and made the hand-off constraints count the port budgets as the sign-off
+does (`runs/run20_power.rst`). Earlier, run 13 closed the static drop with clock gates on the macro ports,
 a macro grid, wider M8 straps and stage clock gates, which took the workload
 power from 81.2 to 24.0 mW (`runs/run13_closure.rst`).
 
-Open or not checked, as listed in `runs/run17_clock_tree.rst` and the
-integration notes: the hold-cell count (6,288 against 4,000) and the
-workload power (24.16 against 24.0 mW) miss release 1.1's targets; DRC ran
-on 85 of the 425 windows that the command draws (the fill step checks the
-gate-pitch fault over the whole die); the command's equivalence check rests
-2,127 of 49,618 compare points on random cycles (our own `make equivalence`
-proves the placed netlist); the flow's timer passes no rising edge through a
-clock gate whose test enable is held, so its shift-mode hold repair sees few
-registers (the sign-off times shift in full); capture mode and fault
-coverage are not tested; the bump map is an assumption; the macros have
-typical-only views and no layout.
+Open or not checked, as listed in `runs/run20_power.rst` and the
+integration notes:
+
+- The hold-cell count (5,548 against release 1.1's 4,000) is still missed.
+- The flow (up to 13.5 ps) and the timing models (up to 5.0 ps) do not agree
+  with the sign-off at the ports within release 1.2's 1 ps; the hand-off
+  constraints do (0.1 ps). `make port-timing` prints the four side by side
+  and fails at 1 ps, so `make signoff` does not run it.
+- DRC ran on 85 of the 425 windows that the command draws (the fill step
+  checks the gate-pitch fault over the whole die).
+- The command's equivalence check rests 2,148 of 49,618 compare points on
+  random cycles (our own `make equivalence` proves the placed netlist).
+- Capture mode and fault coverage are not tested, the bump map is an
+  assumption, and the macros have typical-only views and no layout.
+- Release 1.1 named the flow's shift-mode hold repair as blind behind held
+  clock gates. That holds for the open timer of the read-backs, not for the
+  router's, which clocks every register in shift; the ECO stage now holds
+  `scan_en` at the scan flops as the hand-off does.
 
 **RTL freeze.** The RTL was frozen at commit 5295fbd ("Shorter lane and
 pointing pipelines"). One change came after it, with its reason from the drop
 report: the stage clock gates of the lanes and the pointing unit and the
 macro-port clock gates (commits 0b6f0d8 and 06156e7), which kept the bench,
 coverage, mutants, equivalence and `bench_event_cycles` as they were.
+Release 1.2 added two, each with its reason from the power table and the
+same checks kept (100% lines, 99.7% branches, 30 of 30 and 20 of 20
+mutants, `bench_event_cycles` 239, equivalence proved): clock gates on the
+register groups that ran on the free clock while they held (commit a910b9a,
+-1.34 mW with the leakage recovery) and lane stage 8 clocked only behind a
+pair that passes the tangency test (commit 28aee5d, -1.02 mW).
+
+## Release 1.2
+
+Release 1.2 is the commit that adds this section: the design of commit
+1556bc9 with its notes and records. Its figures come from sign-off run 21
+(commit 1556bc9), which gave SIGNOFF PASS, and `runs/signoff.csv` and
+`runs/layout.png` are that run's. The release run, run 22, is
+`make signoff` with `SIGNOFF_ARGS=--release` in a fresh clone of the
+release commit; its record follows in `runs/`. `doc/power.rst` gives the
+power by unit and class, and `doc/integration.rst` 1.2's views and port
+timing.
 
 ## Release 1.1
 
 Release 1.1 is commit 9380aa1: the design of commit dc92ee1 with its notes
-and records. Its figures come from sign-off run 18 (commit dc92ee1), which
-gave SIGNOFF PASS, and `runs/signoff.csv` is that run's. The release run,
+and records, and it still builds from that commit. Its figures come from
+sign-off run 18 (commit dc92ee1), which gave SIGNOFF PASS, and
+`runs/signoff.csv` of that commit is that run's. The release run,
 run 19, was `make signoff` with `SIGNOFF_ARGS=--release` in a fresh clone of
 commit 9380aa1: SIGNOFF PASS under the release bars (30 checks passed, the
 record check's 18 figures within 2% of run 18's), every own and tree check
@@ -149,7 +209,7 @@ and every figure equal to that README's (`runs/run16_release.rst`).
 | `tb/`, `tests/` | top-level testbench, generated cases, lane unit test, scan and reset checks |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing and hand-off scripts |
-| `scripts/` | own checks: floorplan targets, scan chains, SLVT share, clock tree and hold cells |
+| `scripts/` | own checks: floorplan targets, scan chains, SLVT share, clock tree, hold cells, power table and port timing |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `runs/` | run table, run records, trial synthesis and the layout picture |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
@@ -174,13 +234,16 @@ block off.
 | `make handoff` | final layout, GDS and every hand-off view under `build/flow/final/`, each read back by its consumer (also `make final`, `make views`) |
 | `make own-checks` | scan chains and shift, X after reset, SLVT share |
 | `make tree-checks` | clock latency by branch and skew over every `clk` pin at SS and FF (at most 35 ps at SS), hold cells by the pin class they end on |
-| `make signoff` | rebuilds every stage and view from the committed files, compares the feed points with the `[power]` table, runs the sign-off command, the own checks on the final netlist and DEF, the floorplan checks and the tree checks; prints each verdict and exits non-zero on any failure (`SIGNOFF_ARGS` passes options to the command) |
+| `make power-table` | workload power at TT by unit and by cell class from the sign-off's instance table and the final netlist; fails above 2% unattributed (`POWER_TABLE_BEFORE="TABLE NETLIST"` compares two runs) |
+| `make port-timing` | worst slack by port group, mode and corner in the flow, the timing models, the hand-off constraints and a sign-off run (`PORT_SIGNOFF`), side by side; fails beyond `PORT_TOLERANCE` (1 ps) |
+| `make signoff` | rebuilds every stage and view from the committed files, compares the feed points with the `[power]` table, runs the sign-off command, the own checks on the final netlist and DEF, the floorplan checks, the tree checks and the power table; prints each verdict and exits non-zero on any failure (`SIGNOFF_ARGS` passes options to the command) |
 
 `build/` holds every result and is not committed. `.ci/run` installs what it
 needs and runs the landing checks (`make test`, placement, the flow and
 floorplan checks, equivalence and the early sign-off); with an empty `HOME`
-it took 18 min 33 s on three cores at commit be42de1 and 18 min 46 s at
-commit 9380aa1. Set `CPUS` and
+it took 18 min 33 s on three cores at commit be42de1, 18 min 46 s at
+commit 9380aa1 and 14 min 48 s at commit 1556bc9. Set `CPUS` and
 `THREADS` to pin a run's cores (default `0-3` and 4). A complete
-`make signoff` took 58 minutes on twelve cores in run 18 (13 for the flow and
-views, 37 for the sign-off command, the rest for the own checks).
+`make signoff` took 50 minutes on twelve cores in run 21 (about 16 for the
+flow and views, 26 for the sign-off command, the rest for the own checks)
+and 58 minutes in run 18.
