@@ -74,8 +74,9 @@ T3     BUFx4 as the tree's cluster drivers               21.92    +29.1   98,638
   own and the loader's event counts at the event's start, each only in reset
   and when it loads. The register map, the read data and the request fields
   stay on the free clock, because they lie on the register port's crossing.
-  The leakage recovery swapped 11,000 SLVT cells; it saved 0.07 mW, since
-  SLVT leakage of the logic was 0.19 mW.
+  The leakage recovery swapped about 11,500 SLVT cells to LVT and saved
+  0.07 mW, since the logic's SLVT cells leaked only about 0.19 mW by the
+  TT tables.
 - T2: the compare of the tangency test now feeds stage 8's gate enable. The
   gating check met in the flow and in sign-off run 20.
 - T3: cluster drivers of BUFx4 doubled the clock buffers (1,055 to 2,277)
@@ -108,7 +109,7 @@ Unit                   1.1     1.2     Change  Cells 1.1  Cells 1.2
 ``u_port_reset``       0.001   0.001   +0.000  6          7
 macros (Liberty view)  1.929   1.930   +0.001  7          7
 unattributed           0.000   0.000   +0.000  0          0
-total of the table     16.162  13.804  -2.358  97248      96708 
+total of the table     16.162  13.804  -2.358  97248      96708
 =====================  ======  ======  ======  =========  =========
 
 =======================  ======  ======  ======  =========  =========
@@ -123,7 +124,7 @@ hold cells               0.138   0.109   -0.029  6362       5605
 repair and port buffers  0.369   0.286   -0.082  1567       1434
 combinational logic      3.257   2.989   -0.268  49281      49639
 macros                   1.929   1.930   +0.001  7          7
-total of the table       16.162  13.804  -2.358  97248      96708 
+total of the table       16.162  13.804  -2.358  97248      96708
 =======================  ======  ======  ======  =========  =========
 
 Port timing

@@ -113,6 +113,8 @@ Run   Commit    Setup    Hold    Drop   DRC markers       Checks       Verdict
 20    28aee5d   +34.7    +10.7   0.78   0                 29           FAIL
                                                                        (record)
 21    1556bc9   +37.3    +10.6   0.78   0                 29           PASS
+22    a46d90a   +37.3    +10.6   0.78   0                 30           PASS,
+                                                                       release
 ====  ========  =======  ======  =====  ================  ===========  =======
 
 Runs 8 and 9 could not reach the drop analysis (an unreadable final netlist,
@@ -142,4 +144,5 @@ whose outer rail reached no strap; run 18 passed with those rows left out,
 with a clock skew of 26.9 ps and 6,288 hold cells. Run 19 is the release run of 1.1 (``run19_release``). Run 20 is
 ``make signoff`` on release 1.2's trial layout, which failed only the
 record check on its new power figure, and run 21 is release 1.2's record
-run from a fresh clone, at 21.80 mW (``run20_power``).
+run from a fresh clone, at 21.80 mW (``run20_power``). Run 22 is the
+release run of 1.2 (``run22_release``).

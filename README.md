@@ -167,14 +167,17 @@ pair that passes the tangency test (commit 28aee5d, -1.02 mW).
 
 ## Release 1.2
 
-Release 1.2 is the commit that adds this section: the design of commit
-1556bc9 with its notes and records. Its figures come from sign-off run 21
-(commit 1556bc9), which gave SIGNOFF PASS, and `runs/signoff.csv` and
-`runs/layout.png` are that run's. The release run, run 22, is
-`make signoff` with `SIGNOFF_ARGS=--release` in a fresh clone of the
-release commit; its record follows in `runs/`. `doc/power.rst` gives the
-power by unit and class, and `doc/integration.rst` 1.2's views and port
-timing.
+Release 1.2 is commit a46d90a: the design of commit 1556bc9 with its notes
+and records. Its figures come from sign-off run 21 (commit 1556bc9), which
+gave SIGNOFF PASS, and `runs/signoff.csv` and `runs/layout.png` are that
+run's. The release run, run 22, was `make signoff` with
+`SIGNOFF_ARGS=--release` in a fresh clone of commit a46d90a: SIGNOFF PASS
+under the release bars (30 checks passed, the record check's 18 figures
+within 2% of run 21's), every own, tree and power-table check passing, and
+every figure equal to this README's (`runs/run22_release.rst`).
+`doc/power.rst` gives the power by unit and class, and
+`doc/integration.rst` 1.2's views and port timing. CI (`.ci/run`, empty
+`HOME`) passed on commit 1556bc9, which has the same design files.
 
 ## Release 1.1
 
