@@ -3,6 +3,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include flow/eco1.mk
 include tools/bench.mk
 
 SIGNOFF_CONFIG := signoff/tenorite_cpf.toml

@@ -263,7 +263,7 @@ bumps: $(LAYOUT_RESULTS)/eco.def
 
 # The committed [power] sources against the sites of the final DEF, which the drop analysis reads.
 check-bumps: $(FINAL)/$(TOP).def
-	@python3 flow/bump_sites.py $(FINAL)/$(TOP).def --compare $(SIGNOFF_CONFIG)
+	@python3 flow/bump_sites.py $(FINAL)/$(TOP).def --compare signoff/tenorite_cpf.common.toml
 
 # CHECKS
 check: check-flow check-floorplan
