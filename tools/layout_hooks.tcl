@@ -32,3 +32,18 @@ proc repair_routed_hold {margin rules drc_report} {
     repair_routed_timing -rounds 1 -skip_design -hold_margin $margin -hold_args {-hold_missed_only} \
         -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $drc_report -or_seed 1]
 }
+
+# FUNCTIONAL ECO
+# Opens a session of edits on a routed layout, before the edits.
+proc begin_layout_edits {} {
+    follow_edits
+}
+
+# Places the changed cells next to where they start, removes fillers only where a cell needs room, routes the nets
+# whose pins changed in detail and extracts them. The session ends with the incremental global route.
+proc finish_layout_edits {drc_report rules} {
+    set result [follow_edits -detailed -route_args [list -output_drc $drc_report -or_seed 1] \
+        -extract_args [list -ext_model_file $rules]]
+    puts "ECO edits placed and routed: $result"
+    global_route -end_incremental
+}
