@@ -14,7 +14,7 @@ ECO1_LAYOUT := $(ECO1)/layout
 ECO1_FINAL := $(ECO1)/final
 ECO1_RTL = $(addprefix $(ECO1_SOURCE)/,$(RTL_FILES))
 
-.PHONY: eco1-source eco1-synth eco1-bench eco1
+.PHONY: eco1-source eco1-synth eco1-layout eco1
 
 $(ECO1)/stamps/source: FORCE
 	$(call stamp,source,$(ECO1_PATCHES) $(ECO1_RELEASED) flow/eco_design.py)
@@ -40,3 +40,46 @@ $(ECO1_SYNTH): $(ECO1)/stamps/synth
 	@grep -E "FLOW-040" $(ECO1)/logs/synth.log
 
 eco1-synth: $(ECO1_SYNTH)
+
+# CHANGED CONES
+# The cones that the patch changes, taken from the resynthesised netlist and joined to the released layout's nets
+# wherever they already carry the same function.
+ECO1_FLOW := $(ECO1)/flow
+ECO1_RESULTS := $(ECO1_FLOW)/layout
+ECO1_LOGS := $(ECO1_FLOW)/logs
+ECO1_PATCH := $(ECO1_RESULTS)/patch.tcl
+ECO1_START := $(LAYOUT_RESULTS)/eco.odb
+ECO1_SCRIPTS := $(LAYOUT_HOOKS) flow/setup.tcl flow/timing.tcl flow/report.tcl flow/eco1.tcl flow/fill.tcl \
+    flow/port_slack.tcl flow/port_groups.txt
+
+$(ECO1)/stamps/patch: $(ECO1_SYNTH) $(FINAL)/$(TOP).v FORCE
+	$(call stamp,$(SYNTH_LIBS),$(ECO1_SYNTH) $(FINAL)/$(TOP).v flow/eco_cones.py)
+
+$(ECO1_PATCH): $(ECO1)/stamps/patch
+	@mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS)
+	$(PINNED) python3 flow/eco_cones.py --old $(FINAL)/$(TOP).v --new $(ECO1_SYNTH) --liberty $(SYNTH_LIBS) \
+	    --hold scan_en=0 --hold test_mode=0 --prefix eco1_ --tcl $@ --report $(ECO1_RESULTS)/patch.txt \
+	    > $(ECO1_LOGS)/patch.log 2>&1 || { tail -20 $(ECO1_LOGS)/patch.log; rm -f $@; exit 1; }
+	@tail -n 1 $(ECO1_LOGS)/patch.log
+
+# ECO STAGE
+# On the released layout after its ECO stage, with the released stage's constraints by mode and corner.
+$(ECO1)/stamps/layout: $(ECO1_PATCH) $(LAYOUT_RESULTS)/eco.def $(ECO_SDC) $(LOGS)/cts.log FORCE
+	$(call stamp,$(LAYOUT_VERSION),$(ECO1_PATCH) $(LAYOUT_RESULTS)/eco.def $(ECO_SDC) $(LOGS)/cts.log $(CONSTRAINTS) $(ECO1_SCRIPTS))
+
+$(ECO1_RESULTS)/eco.def: $(ECO1)/stamps/layout
+	@mkdir -p $(ECO1_LOGS)
+	ECO_START=$(ECO1_START) ECO_SDC_DIR=$(LAYOUT_RESULTS) ECO_STITCH_LOG=$(LOGS)/cts.log ECO_PATCH=$(ECO1_PATCH) \
+	    FLOW_RESULTS=$(ECO1_RESULTS) \
+	    $(call layout_recipe,flow/eco1.tcl,$(ECO1_LOGS)/eco.log)
+	@grep -E "^STAGE|^ECO (cells|nets|scan|dead)|^ROUTE|^FILL [0-9]" $(ECO1_LOGS)/eco.log
+
+eco1-layout: $(ECO1_RESULTS)/eco.def
+
+# VIEWS OF RELEASE 1.3
+# The released recipes, on the ECO's folder; its layout is made above, so make takes it as it stands.
+ECO1_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO1_FLOW) SYNTH_OUT=$(ECO1_SYNTH) CHECKS_DIR=$(ECO1)/checks \
+    SIGNOFF_OUT=build/signoff/eco1 SIGNOFF_CONFIG=signoff/tenorite_cpf_eco1.toml -o $(ECO1_RESULTS)/eco.def
+
+eco1: $(ECO1_RESULTS)/eco.def
+	$(ECO1_MAKE) handoff

@@ -1,0 +1,379 @@
+source [file join [file dirname [info script]] setup.tcl]
+foreach lib $::env(FLOW_FAST_LIBS) {
+    if {$lib ni $::env(FLOW_LIBS)} {
+        read_liberty $lib
+    }
+}
+read_db $::env(ECO_START)
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] report.tcl]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+set db [ord::get_db]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set rules $platform/rcx_patterns.rules
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# MODES BY CORNER
+# The scenes and port delays of the released layout's ECO stage, whose clock tree is unchanged.
+set scenes {slow func ss FLOW_LIBS fast func ff FLOW_FAST_LIBS shift_slow shift ss FLOW_LIBS shift_fast shift ff FLOW_FAST_LIBS}
+foreach {scene mode corner libraries} $scenes {
+    set_mode ${mode}_$corner
+    read_sdc $::env(ECO_SDC_DIR)/eco_${mode}_$corner.sdc
+    define_scene $scene -mode ${mode}_$corner -liberty $::env($libraries)
+}
+set corners {slow fast shift_slow shift_fast}
+
+# START
+# Every cell of the start keeps its place: all but the fillers are locked, and their places are compared at the end.
+set start_places [dict create]
+set start_nets [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $fillers} continue
+    dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] $master \
+        [$inst getPlacementStatus]]
+    if {[$inst getPlacementStatus] ne "FIXED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+foreach net [$block getNets] {
+    dict set start_nets [$net getName] [lsort [lmap term [$net getITerms] {$term getId}]]
+}
+extract_for_timing $rules
+report_stage start
+
+# PATCH
+# The changed cones, copied from the resynthesised netlist by flow/eco_cones.py.
+begin_layout_edits
+source $::env(ECO_PATCH)
+puts "ECO patch: [llength $eco_new_cells] cells, [llength $eco_new_registers] registers, [llength $eco_endpoints] endpoints rewired"
+
+# SCAN FLOPS
+# New registers take the scan twin of their flop, with the scan enable of the nearest scan flop, and join the chain
+# link nearest to them, in order of x. A link from a flop's QN straight to the next flop's SI is cut.
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest_scan_flop {x y} {
+    set best {}
+    set best_distance 1e18
+    foreach inst [$::block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]] || ![dict exists $::start_places [$inst getName]]} continue
+        lassign [center $inst] ix iy
+        set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+        if {$distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# New cells start at the mean place of the cells that they connect to; cells joined only to new ones follow.
+proc connected_center {inst placed} {
+    set xs {}
+    set ys {}
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour eq $inst || ![dict exists $placed [$neighbour getName]]} continue
+            lassign [center $neighbour] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] == 0} {
+        return {}
+    }
+    set count [llength $xs]
+    return [list [expr {round([::tcl::mathop::+ {*}$xs] / double($count))}] \
+        [expr {round([::tcl::mathop::+ {*}$ys] / double($count))}]]
+}
+
+set placed $start_places
+set new_insts [lmap name $eco_new_cells {$block findInst $name}]
+for {set pass 0} {$pass < 4} {incr pass} {
+    foreach inst $new_insts {
+        if {[dict exists $placed [$inst getName]]} continue
+        set place [connected_center $inst $placed]
+        if {$place ne {}} {
+            $inst setLocation {*}$place
+            $inst setPlacementStatus PLACED
+            dict set placed [$inst getName] 1
+        }
+    }
+}
+foreach inst $new_insts {
+    if {![dict exists $placed [$inst getName]]} {
+        error "ECO cell [$inst getName] connects to no placed cell"
+    }
+}
+
+set scan_master [$db findMaster SDFHx1_ASAP7_75t_L]
+set scan_registers {}
+foreach name $eco_new_registers {
+    set old [$block findInst $name]
+    set location [$old getLocation]
+    set nets [dict create]
+    foreach term [$old getITerms] {
+        if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND}} {
+            dict set nets [[$term getMTerm] getName] [$term getNet]
+        }
+    }
+    odb::dbInst_destroy $old
+    set inst [odb::dbInst_create $block $scan_master $name]
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    dict for {pin net} $nets {
+        [$inst findITerm $pin] connect $net
+    }
+    lassign [center $inst] x y
+    set neighbour [nearest_scan_flop $x $y]
+    [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
+    lappend scan_registers [list $x $inst $neighbour]
+}
+
+# Chain link: the start flop nearest to the new registers whose QN drives the next flop's SI directly.
+if {[llength $scan_registers] > 0} {
+    set scan_registers [lsort -integer -index 0 $scan_registers]
+    lassign [center [lindex $scan_registers 0 1]] x y
+    set link {}
+    set best_distance 1e18
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]] || ![dict exists $start_places [$inst getName]]} continue
+        set scan_net [[$inst findITerm QN] getNet]
+        if {$scan_net eq "NULL"} continue
+        foreach term [$scan_net getITerms] {
+            if {[[$term getMTerm] getName] eq "SI" && [dict exists $start_places [[$term getInst] getName]]} {
+                lassign [center $inst] ix iy
+                set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+                if {$distance < $best_distance} {
+                    set link [list $inst $term]
+                    set best_distance $distance
+                }
+            }
+        }
+    }
+    lassign $link link_from link_to
+    set link_net [[$link_from findITerm QN] getNet]
+    $link_to disconnect
+    set previous $link_net
+    foreach entry $scan_registers {
+        set inst [lindex $entry 1]
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+    $link_to connect $previous
+    puts "ECO scan: [llength $scan_registers] registers between [$link_from getName] and [[$link_to getInst] getName]"
+}
+
+# SCAN CHAINS
+# The start's chains as its stitch step printed them, the chain that took the new registers found by following it to
+# its scan output. The scan checks read these lines.
+proc chain_output {inst} {
+    for {set step 0} {$step < 100000} {incr step} {
+        set nets [list [[$inst findITerm QN] getNet]]
+        set next {}
+        while {[llength $nets] > 0 && $next eq {}} {
+            set nets [lassign $nets net]
+            foreach port [$net getBTerms] {
+                if {[regexp {^scan_out\[(\d+)\]$} [$port getName] -> chain]} {
+                    return $chain
+                }
+            }
+            foreach load [$net getITerms] {
+                set pin [[$load getMTerm] getName]
+                if {$pin eq "SI"} {
+                    set next [$load getInst]
+                } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV|CKINV)} [[[$load getInst] getMaster] getName]]} {
+                    lappend nets [[[$load getInst] findITerm Y] getNet]
+                }
+            }
+        }
+        if {$next eq {}} {
+            error "scan chain from [$inst getName] has no next flop"
+        }
+        set inst $next
+    }
+    error "scan chain from [$inst getName] does not end"
+}
+
+set stitched [open $::env(ECO_STITCH_LOG)]
+set chains [dict create]
+foreach line [split [read $stitched] \n] {
+    if {[regexp {^SCAN chain (\d+): (\d+) flops, (\S+) to (\S+)$} $line -> chain length first last]} {
+        dict set chains $chain [list $length $first $last]
+    }
+}
+close $stitched
+if {[dict size $chains] == 0} {
+    error "no scan chains in $::env(ECO_STITCH_LOG)"
+}
+if {[llength $scan_registers] > 0} {
+    set chain [chain_output [$link_to getInst]]
+    lassign [dict get $chains $chain] length first last
+    dict set chains $chain [list [expr {$length + [llength $scan_registers]}] $first $last]
+}
+foreach chain [lsort -integer [dict keys $chains]] {
+    lassign [dict get $chains $chain] length first last
+    puts "SCAN chain $chain: $length flops, $first to $last"
+}
+
+# DEAD LOGIC
+# Nets that lost a load are followed back: a gate whose outputs drive nothing goes, and its inputs are looked at next.
+set removed {}
+set work $eco_released_nets
+while {[llength $work] > 0} {
+    set work [lassign $work name]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set loads 0
+    set driver {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq {}} continue
+    set master [$driver getMaster]
+    if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} continue
+    set other_loads 0
+    foreach term [$driver getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [$term getNet] ne $net} {
+            incr other_loads [llength [[$term getNet] getITerms]]
+        }
+    }
+    if {$other_loads > 0} continue
+    set inputs {}
+    foreach term [$driver getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+            lappend inputs [[$term getNet] getName]
+        }
+    }
+    lappend removed [list [$driver getName] [$master getName] $name]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    lappend work {*}$inputs
+}
+puts "ECO dead logic: [llength $removed] cells removed"
+foreach entry $removed {
+    lassign $entry name master net
+    puts "ECO removed $name $master: its output $net drives nothing"
+}
+
+# PLACE AND ROUTE THE EDIT
+# The router places the new cells next to their start places, takes out the fillers where they need room, and
+# routes the nets whose pins changed.
+finish_layout_edits $results/eco_drc.rpt $rules
+
+# REPAIR OF THE NEW PATHS
+# Start cells and the start nets that the edit left as they were are kept, so repair can only size the new cells and
+# add cells on the new and edited nets. The hold margin is the released ECO stage's 13 ps.
+foreach inst [$block getInsts] {
+    if {[dict exists $start_places [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+set kept_nets {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $start_nets $name] && [dict get $start_nets $name] eq [lsort [lmap term [$net getITerms] {$term getId}]]} {
+        $net setDoNotTouch 1
+        lappend kept_nets $net
+    }
+}
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
+unset_dont_use $delay_cells
+repair_routed_hold 13 $rules $results/eco_drc.rpt
+set_dont_use $delay_cells
+foreach net $kept_nets {
+    $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $start_places [$inst getName]]} {
+        $inst setDoNotTouch 0
+        $inst setPlacementStatus [lindex [dict get $start_places [$inst getName]] 4]
+    }
+}
+
+# FILL
+# The start's rows of fillers are in place, and a second round would add rows beyond their open edges.
+set ::env(FILL_EDGE_ROWS) 0
+source [file join [file dirname [info script]] fill.tcl]
+
+# ROUTER VIOLATIONS
+set violations 0
+if {[file exists $results/eco_drc.rpt]} {
+    set report [open $results/eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $report]]
+    close $report
+}
+puts "ROUTE router violations $violations"
+
+# CHANGES AGAINST THE START
+set moved 0
+set resized 0
+set added {}
+dict for {name place} $start_places {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    lassign $place x y orient master
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+        incr moved
+        puts "ECO moved $name"
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+        incr resized
+        puts "ECO resized $name $master to [[$inst getMaster] getName]"
+    }
+}
+set classes [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $start_places [$inst getName]] || $master in $fillers} continue
+    regsub {x[0-9p]+.*$} $master {} kind
+    dict incr classes $kind
+    lappend added [$inst getName]
+}
+set rerouted 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [lsort [lmap term [$net getITerms] {$term getId}]]} {
+        incr rerouted
+    }
+}
+puts "ECO cells added [llength $added] ([join [lmap {kind count} $classes {format "%s %d" $kind $count}] {, }])"
+puts "ECO cells removed [llength $removed], moved $moved, resized $resized"
+puts "ECO nets with changed pins $rerouted"
+if {$moved > 0} {
+    error "ECO $moved start cells moved"
+}
+
+# SAVE
+write_db $results/eco.odb
+write_def $results/eco.def
+
+# EXTRACTED TIMING
+extract_for_timing $rules
+report_stage eco1
+report_clock_skew -digits 1
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $results/eco_setup_ends.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end > $results/eco_hold_ends.rpt
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1 > $results/eco_setup.rpt
+report_checks -path_delay min -scenes {fast shift_fast} -through [get_cells $added] -digits 1 > $results/eco_new_hold.rpt
+report_checks -path_delay max -scenes slow -through [get_cells $added] -digits 1 > $results/eco_new_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/eco_limits.rpt
+
+# PORT SLACK
+source [file join [file dirname [info script]] port_slack.tcl]
+foreach {scene mode corner libraries} $scenes {
+    report_port_slack $mode $corner $scene
+}
