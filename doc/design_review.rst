@@ -130,3 +130,82 @@ test has not landed yet says so.
      - The specification derives the covered count for conversions placed
        in the last sector's pairs.
      - Bench run ``clustered`` prints its own figure.
+
+Release 1.3, ECO 1
+------------------
+
+The change that lets a write clear the statistics counters was reviewed
+before its RTL patch by one reviewer who saw only the requirements, the 1.2
+interface notes and a description of the change with its planned RTL. The
+reviewer worked cases across the register port's crossing, the counters'
+clock gates, both resets and scan, and reported the faults below. The
+crossing, the enable's timing against the gate's latch, the core reset alone
+and the address decode held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The trailer's event number was EVENTS bits 15:0. A clear under
+       traffic renumbers the trailers (N-1, N, 1, 2 when the clear meets the
+       trailer's own increment), and nine instances cleared at one moment
+       number the same crossing differently.
+     - high
+     - The trailer takes its number from a 16-bit register of its own on
+       the EVENTS clock gate, cleared only by the core reset. The ECO adds
+       16 scan flops, stitched into the nearest chain link.
+     - Bench runs that clear EVENTS under traffic and compare every trailer
+       word with the model; the ECO's frozen and scan checks.
+   * - E2
+     - A read and the following clear are two requests some 60 to 100 core
+       cycles apart, so the events counted between them are in neither run.
+       The change's claim that consecutive runs add up is false under
+       traffic.
+     - high
+     - The claim is withdrawn. The interface notes state the gap and give
+       the exact method, reads at each run boundary and differences modulo
+       2^32, which needs no clear. The clear stays as the specification
+       asks; no atomic read-and-clear is added.
+     - Interface notes; bench runs check the count after a clear against
+       the events that followed it.
+   * - E3
+     - The outcome of a clear that meets an increment was stated only inside
+       the register block, where no port can see it.
+     - medium
+     - The interface notes give the clear's edge (the third ``clk`` edge
+       after the ``cfg_clk`` edge that accepts the request), the bound at
+       the ports, and a port-level form of the rule: a read and a clear
+       taken at the same edge see every increment exactly once.
+     - Bench sweep of a read and of a clear across an increment at the same
+       offsets, summed per offset.
+   * - E4
+     - The clear's decode of the held address reaches four clock-gate
+       enables and 128 counter inputs from ``cfg_clk`` registers, and must
+       settle within about 2 ns of the capture.
+     - medium
+     - None in the RTL. The held request fields are already bounded by a
+       2 ns maximum delay to every ``clk`` endpoint, which takes in the new
+       enables and inputs, and they are declared a qualified crossing.
+     - Sign-off timing, exceptions and crossings checks of ECO 1.
+   * - E5
+     - The outcome of both resets falling while a clear is in flight was not
+       stated.
+     - medium
+     - A row in the interface notes' collisions: no ``reg_ack``, and the
+       counter reads 0 after the resets.
+     - Bench run with both resets during a clear.
+   * - E6
+     - The register map still showed the counters as read-only, a 1.2
+       register sweep would now clear them, and the wording of the register
+       reset case was loose.
+     - low
+     - Mode RWC with contents counted since the reset or the last clear, a
+       note on 1.2 software in the interface and integration notes, and the
+       register reset case reworded.
+     - Bench run writing ID, the counters and an unused address.

@@ -77,17 +77,45 @@ Address  Name        Mode  Reset     Contents
 0x0002   TANG_TOL    RW    64        bits 15:0, tangency tolerance, position LSB
 0x0003   Z_WINDOW    RW    32        bits 11:0, vertex match window, z LSB
 0x0004   MISS_MAX    RW    256       bits 15:0, largest transverse miss distance, position LSB
-0x0005   EVENTS      RO    0         trailers written since the core reset
-0x0006   CANDS       RO    0         candidate words written since the core reset
-0x0007   TRK_DROPS   RO    0         track words dropped since the core reset
-0x0008   VTX_DROPS   RO    0         vertex words dropped since the core reset
+0x0005   EVENTS      RWC   0         trailers written since the core reset or the last clear
+0x0006   CANDS       RWC   0         candidate words written since the core reset or the last clear
+0x0007   TRK_DROPS   RWC   0         track words dropped since the core reset or the last clear
+0x0008   VTX_DROPS   RWC   0         vertex words dropped since the core reset or the last clear
 0x0009   SCRATCH     RW    0         32-bit scratch register
 =======  ==========  ====  ========  ==============================================
 
+This is the register map of release 1.3. Mode RWC marks the statistics
+counters, which read as counters and are cleared by a write of any data; in
+release 1.2 they were read-only, a write to them was ignored, and only the
+core reset cleared them.
+
 Unused bits read 0. A read of any other address returns 0, and a write to it,
-or to a read-only register, is acknowledged and ignored. The counters wrap at
-2^32. The cuts (``CTRL``, ``TANG_TOL``, ``Z_WINDOW``, ``MISS_MAX``) apply to
-an event through its snapshot, as the specification's section Event start and
+or to ID, is acknowledged and ignored. The counters wrap at 2^32.
+
+A clear is performed at the ``clk`` rising edge at which the core takes the
+write, the edge that also sets its acknowledge. That is the third ``clk``
+rising edge after the ``cfg_clk`` edge that accepts the request, the two
+stages of the pending flag's synchronizer and the access itself, so it can
+fall one cycle later in silicon. An increment at that same edge is kept: a
+clear that meets an increment leaves the counter at 1. At the ports this
+reads as follows. Events counted before ``reg_req`` rises are cleared, events
+counted after ``reg_ack`` rises are kept, and those in between may be either.
+A read that follows the clear's acknowledge returns the events counted since
+the clear. A read taken at some edge returns the count before that edge, so a
+read and a clear taken at the same edge see every increment exactly once
+between them.
+
+A read and the following clear are two requests, so the events counted
+between them are in neither reading. Run control that needs exact totals
+reads the counters at each run boundary without clearing them and takes the
+differences modulo 2^32, which also works with release 1.2. Software written
+for 1.2 that writes to these addresses now clears the counters.
+
+The event number in the trailer word counts trailers from the core reset
+alone, so a clear of EVENTS does not change it.
+
+The cuts (``CTRL``, ``TANG_TOL``, ``Z_WINDOW``, ``MISS_MAX``) apply to an event
+through its snapshot, as the specification's section Event start and
 configuration snapshot describes.
 
 Resets
@@ -157,6 +185,15 @@ Case                                             Outcome
 Cut register written in the event's start cycle  applies to that event or to the next one (order free)
 Cut register written before / after the start    whole event / from the next event
 Read of a counter while it changes               returns the value before or after the change (order free)
+Clear of a counter in the cycle it increments    the counter reads 1 afterwards: the increment is kept
+Clear while the core is in reset                 request waits, then clears the counter after the reset
+Clear as the first access after a reset ends     performed as any write, for either reset or both
+Core reset while a clear is in flight            the counter reads 0 after the reset, whether or not the
+                                                 clear was performed before it
+Register reset while a clear is in flight        no reg_ack; the clear is performed if the core takes it
+                                                 before the pending flag falls (order free)
+Both resets while a clear is in flight           no reg_ack; the counter reads 0 after the resets
+Read after a clear's reg_ack                     the increments counted since the clear
 Core reset during a register request             request waits, then is performed after the reset
 Core reset after the core acknowledged           request completes with its data; the write is then cleared
 Register reset during a request                  no reg_ack; the core may or may not apply the write
