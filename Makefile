@@ -14,7 +14,7 @@ SIGNOFF_OUT := build/signoff
 all: place check
 
 # TESTS
-test: model-test function
+test: model-test function eco1-bench
 
 model-test:
 	python3 model/check_model.py
@@ -49,6 +49,7 @@ signoff: $(SIGNOFF_LAYOUT)
 	@$(MAKE) --no-print-directory -s check-floorplan FLOORPLAN_STAGES='floorplan place final' || echo floorplan_checks >> $(SIGNOFF_FAILURES)
 	@$(MAKE) --no-print-directory -s tree-checks || echo tree_checks >> $(SIGNOFF_FAILURES)
 	@$(MAKE) --no-print-directory -s power-table || echo power_table >> $(SIGNOFF_FAILURES)
+	@$(MAKE) --no-print-directory -s eco1-signoff
 	@if [ -s $(SIGNOFF_FAILURES) ]; then echo "FAIL sign-off: $$(paste -s -d ' ' $(SIGNOFF_FAILURES))"; exit 1; fi
 
 # LAYOUT PICTURE FOR THE README

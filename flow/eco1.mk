@@ -28,6 +28,10 @@ $(ECO1_SOURCE)/design.json: $(ECO1)/stamps/source
 
 eco1-source: $(ECO1_SOURCE)/design.json
 
+# The patched bench on the patched RTL, as CI runs it.
+eco1-bench: eco1-source
+	taskset -c $(CPUS) signoff run signoff/tenorite_cpf_eco1.toml -j $(THREADS) --only design,bench --out $(SIGNOFF_OUT)/eco1_bench
+
 # RESYNTHESIS OF THE PATCHED RTL
 # The netlist is the ECO's reference for the equivalence check and the source of the changed cones.
 $(ECO1)/stamps/synth: $(ECO1_SOURCE)/design.json FORCE
@@ -43,7 +47,9 @@ eco1-synth: $(ECO1_SYNTH)
 
 # CHANGED CONES
 # The cones that the patch changes, taken from the resynthesised netlist and joined to the released layout's nets
-# wherever they already carry the same function.
+# wherever they already carry the same function. The resynthesised netlist has no scan chains, so the scan outputs
+# keep the layout's cones. The change is expected in the register block and, through the trailer's event number, in
+# the candidate buffer; other changed inputs are listed apart.
 ECO1_FLOW := $(ECO1)/flow
 ECO1_RESULTS := $(ECO1_FLOW)/layout
 ECO1_LOGS := $(ECO1_FLOW)/logs
@@ -58,7 +64,8 @@ $(ECO1)/stamps/patch: $(ECO1_SYNTH) $(FINAL)/$(TOP).v FORCE
 $(ECO1_PATCH): $(ECO1)/stamps/patch
 	@mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS)
 	$(PINNED) python3 flow/eco_cones.py --old $(FINAL)/$(TOP).v --new $(ECO1_SYNTH) --liberty $(SYNTH_LIBS) \
-	    --hold scan_en=0 --hold test_mode=0 --prefix eco1_ --tcl $@ --report $(ECO1_RESULTS)/patch.txt \
+	    --hold scan_en=0 --hold test_mode=0 --keep 'scan_out*' --expect 'u_registers.*' --expect 'u_buffer.*' \
+	    --prefix eco1_ --tcl $@ --report $(ECO1_RESULTS)/patch.txt \
 	    > $(ECO1_LOGS)/patch.log 2>&1 || { tail -20 $(ECO1_LOGS)/patch.log; rm -f $@; exit 1; }
 	@tail -n 1 $(ECO1_LOGS)/patch.log
 
@@ -83,3 +90,27 @@ ECO1_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO1_FLOW) SYNTH_OUT=$(ECO
 
 eco1: $(ECO1_RESULTS)/eco.def
 	$(ECO1_MAKE) handoff
+
+# make handoff writes the views of both releases; the ECO's own sub-make writes only its own.
+ifeq ($(FLOW_BUILD),build/flow)
+handoff: eco1
+endif
+
+# SIGN-OFF OF ECO 1
+# The ECO's configuration and the project's own checks on the ECO's final layout, with the chains as the ECO stage
+# printed them. A part that fails is noted in the failures file and the others still run.
+ECO1_SIGNOFF_OUT := build/signoff/eco1
+ECO1_CHECK_INPUTS := CHECKS_NETLIST=$(ECO1_FLOW)/final/$(TOP).v CHECKS_DEF=$(ECO1_FLOW)/final/$(TOP).def \
+    STITCH_LOG=$(ECO1_LOGS)/eco.log
+
+.PHONY: eco1-signoff
+eco1-signoff: eco1 eco1-source
+	@mkdir -p $(ECO1_SIGNOFF_OUT) $(SIGNOFF_OUT)
+	@$(ECO1_MAKE) -s check-bumps || echo eco1_feed_points >> $(SIGNOFF_FAILURES)
+	@taskset -c $(CPUS) signoff run signoff/tenorite_cpf_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO1_SIGNOFF_OUT)/full \
+	    > $(ECO1_SIGNOFF_OUT)/full.log 2>&1 || echo eco1_signoff_run >> $(SIGNOFF_FAILURES); \
+	    grep -E '^(PASS|FAIL) ' $(ECO1_SIGNOFF_OUT)/full.log; tail -n 1 $(ECO1_SIGNOFF_OUT)/full.log
+	@$(ECO1_MAKE) -s own-checks $(ECO1_CHECK_INPUTS) || echo eco1_own_checks >> $(SIGNOFF_FAILURES)
+	@$(ECO1_MAKE) -s check-floorplan FLOORPLAN_STAGES=final || echo eco1_floorplan_checks >> $(SIGNOFF_FAILURES)
+	@$(ECO1_MAKE) -s tree-checks || echo eco1_tree_checks >> $(SIGNOFF_FAILURES)
+	@$(ECO1_MAKE) -s power-table || echo eco1_power_table >> $(SIGNOFF_FAILURES)

@@ -44,6 +44,23 @@ foreach net [$block getNets] {
 extract_for_timing $rules
 report_stage start
 
+# Hold slack of each endpoint under a margin, in both modes at FF, with its pin.
+proc hold_ends {margin} {
+    set ends [dict create]
+    foreach end [find_timing_paths -path_delay min -scenes {fast shift_fast} -slack_max $margin -group_path_count 100000 \
+        -endpoint_path_count 1] {
+        set pin [get_property $end endpoint]
+        set name [get_full_name $pin]
+        set slack [get_property $end slack]
+        if {![dict exists $ends $name] || $slack < [lindex [dict get $ends $name] 0]} {
+            dict set ends $name [list $slack $pin]
+        }
+    }
+    return $ends
+}
+set hold_margin 13
+set start_hold [hold_ends $hold_margin]
+
 # PATCH
 # The changed cones, copied from the resynthesised netlist by flow/eco_cones.py.
 begin_layout_edits
@@ -73,13 +90,24 @@ proc nearest_scan_flop {x y} {
     return $best
 }
 
-# New cells start at the mean place of the cells that they connect to; cells joined only to new ones follow.
+# New cells start at the mean place of the cells that they connect to, over their nets of a few pins where they have
+# such nets, so that a gate on a counter bit stays at its flop and not half way to the decode that feeds all bits.
+# Cells joined only to new ones follow in the next pass.
 proc connected_center {inst placed} {
     set xs {}
     set ys {}
+    set nets {}
     foreach term [$inst getITerms] {
         set net [$term getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+            lappend nets $net
+        }
+    }
+    set small [lmap net $nets {expr {[llength [$net getITerms]] <= 8 ? $net : [continue]}}]
+    if {[llength $small] > 0} {
+        set nets $small
+    }
+    foreach net $nets {
         foreach other [$net getITerms] {
             set neighbour [$other getInst]
             if {$neighbour eq $inst || ![dict exists $placed [$neighbour getName]]} continue
@@ -271,12 +299,19 @@ foreach entry $removed {
 
 # PLACE AND ROUTE THE EDIT
 # The router places the new cells next to their start places, takes out the fillers where they need room, and
-# routes the nets whose pins changed.
-finish_layout_edits $results/eco_drc.rpt $rules
+# routes the nets whose pins changed. The rows in the macros' halo bands and beyond the notch hold fillers alone,
+# so blockages keep the new cells out of them until the repair is done.
+set fill_row_blockages {}
+foreach row [$block getRows] {
+    if {[string match FILL_ROW_* [$row getName]]} {
+        set box [$row getBBox]
+        lappend fill_row_blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
 
-# REPAIR OF THE NEW PATHS
-# Start cells and the start nets that the edit left as they were are kept, so repair can only size the new cells and
-# add cells on the new and edited nets. The hold margin is the released ECO stage's 13 ps.
+# Start cells and the start nets that the edit left as they were are kept from here to the end of the repair, so
+# that repair can only size the new cells and add cells on the new and edited nets. The clear's decode drives every
+# bit of a counter, so its nets are buffered before the edit is placed.
 foreach inst [$block getInsts] {
     if {[dict exists $start_places [$inst getName]]} {
         $inst setDoNotTouch 1
@@ -290,18 +325,101 @@ foreach net [$block getNets] {
         lappend kept_nets $net
     }
 }
+repair_design
+finish_layout_edits $results/eco_drc.rpt $rules
+
+proc new_cells {} {
+    set cells {}
+    foreach inst [$::block getInsts] {
+        if {![dict exists $::start_places [$inst getName]] && [[$inst getMaster] getName] ni $::fillers} {
+            lappend cells [get_cells -quiet [$inst getName]]
+        }
+    }
+    return $cells
+}
+report_checks -path_delay max -scenes slow -through [new_cells] -group_path_count 20 -format end \
+    > $results/eco_edit_setup_ends.rpt
+report_checks -path_delay max -scenes slow -through [new_cells] -fields {slew cap fanout} -digits 1 \
+    > $results/eco_edit_setup.rpt
+
+# REPAIR OF THE NEW PATHS
+# The hold margin is the released ECO stage's 13 ps. An endpoint that the edit took below it, or further below it,
+# also gets its input net released for repair: the new registers load the counters' clock leaf, which now reaches
+# them a few ps later.
+dict for {name entry} [hold_ends $hold_margin] {
+    lassign $entry slack pin
+    if {[dict exists $start_hold $name] && $slack >= [lindex [dict get $start_hold $name] 0] - 0.5} continue
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        puts [format "ECO hold repair may change net %s, at %s with %.1f ps" [$net getName] $name $slack]
+    }
+}
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
 unset_dont_use $delay_cells
 repair_routed_hold 13 $rules $results/eco_drc.rpt
 set_dont_use $delay_cells
+report_stage repair
 foreach net $kept_nets {
     $net setDoNotTouch 0
 }
+
+# A clear's gate lies in series with a counter's carry chain, which was among the longest paths of the start. The
+# LVT cells of the worst path under the margin take their SLVT twins, which have the same outline and pins, so no cell
+# or wire moves. Only paths through new cells are taken; the start met the margin.
 foreach inst [$block getInsts] {
     if {[dict exists $start_places [$inst getName]]} {
         $inst setDoNotTouch 0
+    }
+}
+set setup_margin 25
+set swapped 0
+for {set round 0} {$round < 100} {incr round} {
+    set ends [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin -group_path_count 1 \
+        -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} break
+    set end [lindex $ends 0]
+    set insts {}
+    set through_new 0
+    foreach point [get_property $end points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell eq ""} continue
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst ni $insts} {
+            lappend insts $inst
+        }
+        if {![dict exists $start_places [$inst getName]]} {
+            set through_new 1
+        }
+    }
+    set endpoint [get_full_name [get_property $end endpoint]]
+    if {!$through_new} {
+        puts [format "ECO setup: %s at %.1f ps passes no new cell and is left" $endpoint [get_property $end slack]]
+        break
+    }
+    set batch 0
+    foreach inst $insts {
+        set master [[$inst getMaster] getName]
+        if {![string match *_ASAP7_75t_L $master] || [string match SDFH* $master]} continue
+        set twin [$db findMaster "[string range $master 0 end-1]SL"]
+        if {$twin ne "NULL"} {
+            $inst swapMaster $twin
+            incr batch
+        }
+    }
+    puts [format "ECO setup: %s at %.1f ps, %d cells to SLVT" $endpoint [get_property $end slack] $batch]
+    if {$batch == 0} break
+    incr swapped $batch
+}
+report_stage vt_swap
+foreach inst [$block getInsts] {
+    if {[dict exists $start_places [$inst getName]]} {
         $inst setPlacementStatus [lindex [dict get $start_places [$inst getName]] 4]
     }
+}
+
+foreach blockage $fill_row_blockages {
+    odb::dbBlockage_destroy $blockage
 }
 
 # FILL
@@ -368,8 +486,8 @@ report_clock_skew -digits 1
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $results/eco_setup_ends.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end > $results/eco_hold_ends.rpt
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1 > $results/eco_setup.rpt
-report_checks -path_delay min -scenes {fast shift_fast} -through [get_cells $added] -digits 1 > $results/eco_new_hold.rpt
-report_checks -path_delay max -scenes slow -through [get_cells $added] -digits 1 > $results/eco_new_setup.rpt
+report_checks -path_delay min -scenes {fast shift_fast} -through [new_cells] -digits 1 > $results/eco_new_hold.rpt
+report_checks -path_delay max -scenes slow -through [new_cells] -digits 1 > $results/eco_new_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/eco_limits.rpt
 
 # PORT SLACK
