@@ -45,6 +45,10 @@ $(ECO1_SYNTH): $(ECO1)/stamps/synth
 
 eco1-synth: $(ECO1_SYNTH)
 
+# The ECO's layout and sign-off rules stand in the top-level make only. Its sub-make, which writes the ECO's views with
+# the released recipes on the ECO's folder, takes the ECO's layout as it stands.
+ifeq ($(FLOW_BUILD),build/flow)
+
 # CHANGED CONES
 # The cones that the patch changes, taken from the resynthesised netlist and joined to the released layout's nets
 # wherever they already carry the same function. The resynthesised netlist has no scan chains, so the scan outputs
@@ -83,6 +87,11 @@ $(ECO1_RESULTS)/eco.def: $(ECO1)/stamps/layout
 
 eco1-layout: $(ECO1_RESULTS)/eco.def
 
+# The start cells that the ECO stage removed as dead, printed as the [frozen] except list of the ECO's configuration.
+.PHONY: eco1-removed
+eco1-removed: $(ECO1_RESULTS)/eco.def
+	@grep '^ECO removed' $(ECO1_LOGS)/eco.log | awk '{ printf "    \"%s\",\n", $$3 }'
+
 # VIEWS OF RELEASE 1.3
 # The released recipes, on the ECO's folder; its layout is made above, so make takes it as it stands.
 ECO1_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO1_FLOW) SYNTH_OUT=$(ECO1_SYNTH) CHECKS_DIR=$(ECO1)/checks \
@@ -91,10 +100,18 @@ ECO1_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO1_FLOW) SYNTH_OUT=$(ECO
 eco1: $(ECO1_RESULTS)/eco.def
 	$(ECO1_MAKE) handoff
 
-# make handoff writes the views of both releases; the ECO's own sub-make writes only its own.
-ifeq ($(FLOW_BUILD),build/flow)
+# make handoff writes the views of both releases.
 handoff: eco1
-endif
+
+# PICTURE OF THE ECO FOR THE RUN RECORD
+# The highlight needs the layout viewer's window, which draws off screen here.
+.PHONY: eco1-picture
+eco1-picture: eco1
+	QT_QPA_PLATFORM=offscreen FLOW_FINAL=$(ECO1_FLOW)/final ECO_ADDED=$(ECO1_RESULTS)/eco_added.txt \
+	    taskset -c $(CPUS) openroad -gui -exit -no_splash flow/eco_picture.tcl > $(ECO1_LOGS)/eco_picture.log 2>&1 \
+	    || { tail -20 $(ECO1_LOGS)/eco_picture.log; exit 1; }
+	@grep -E "^PICTURE" $(ECO1_LOGS)/eco_picture.log
+	convert $(ECO1_FLOW)/final/$(TOP)_eco_zoom.png -colors 64 runs/eco1_layout.png
 
 # SIGN-OFF OF ECO 1
 # The ECO's configuration and the project's own checks on the ECO's final layout, with the chains as the ECO stage
@@ -114,3 +131,5 @@ eco1-signoff: eco1 eco1-source
 	@$(ECO1_MAKE) -s check-floorplan FLOORPLAN_STAGES=final || echo eco1_floorplan_checks >> $(SIGNOFF_FAILURES)
 	@$(ECO1_MAKE) -s tree-checks || echo eco1_tree_checks >> $(SIGNOFF_FAILURES)
 	@$(ECO1_MAKE) -s power-table || echo eco1_power_table >> $(SIGNOFF_FAILURES)
+
+endif

@@ -167,6 +167,50 @@ foreach name $eco_new_registers {
     lappend scan_registers [list $x $inst $neighbour]
 }
 
+# CLOCK OF THE NEW REGISTERS
+# The patch hangs each new register on the clock leaf of a neighbour under the same clock gate, which would double some
+# leaves' loads and their slew. The new registers take a leaf buffer of their own instead, a copy of their neighbours'
+# leaf buffer on the same net, at their mean place.
+set clock_groups [dict create]
+foreach entry $scan_registers {
+    set inst [lindex $entry 1]
+    set leaf [[$inst findITerm CLK] getNet]
+    set driver {}
+    foreach term [$leaf getITerms] {
+        if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+        }
+    }
+    if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} continue
+    dict lappend clock_groups [[[$driver findITerm A] getNet] getName] [list $inst $driver]
+}
+set clock_buffers {}
+dict for {source members} $clock_groups {
+    set serial [llength $clock_buffers]
+    set driver [lindex $members 0 1]
+    set buffer [odb::dbInst_create $block [$driver getMaster] eco1_clock_leaf$serial]
+    set net [odb::dbNet_create $block eco1_clock_leaf_net$serial]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$block findNet $source]
+    [$buffer findITerm Y] connect $net
+    set xs {}
+    set ys {}
+    foreach member $members {
+        set inst [lindex $member 0]
+        set clock_pin [$inst findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        lassign [center $inst] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    $buffer setLocation [expr {round([::tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([::tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $buffer setPlacementStatus PLACED
+    lappend clock_buffers $buffer
+    puts "ECO clock: [llength $members] new registers on [$buffer getName], a copy of [$driver getName] on $source"
+}
+
 # Chain link: the start flop nearest to the new registers whose QN drives the next flop's SI directly.
 if {[llength $scan_registers] > 0} {
     set scan_registers [lsort -integer -index 0 $scan_registers]
@@ -251,6 +295,32 @@ if {[llength $scan_registers] > 0} {
 foreach chain [lsort -integer [dict keys $chains]] {
     lassign [dict get $chains $chain] length first last
     puts "SCAN chain $chain: $length flops, $first to $last"
+}
+
+# LOADS ON START NETS
+# A start net that feeds several cells of the patch, a reset or a decoded address for one, would carry them on its own
+# paths, so those loads take a buffer of their own at their mean place.
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $start_nets $name] || [$net getSigType] ne "SIGNAL"} continue
+    set pins {}
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {[$term isInputSignal] && ![dict exists $start_places [$inst getName]]} {
+            lappend pins [get_pins "[$inst getName]/[[$term getMTerm] getName]"]
+            lassign [center $inst] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $pins] < 4} continue
+    set location [list [expr {[::tcl::mathop::+ {*}$xs] / double([llength $xs]) / $micron}] \
+        [expr {[::tcl::mathop::+ {*}$ys] / double([llength $ys]) / $micron}]]
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pins -location $location \
+        -buffer_name eco1_load -net_name eco1_load]
+    puts "ECO loads: [llength $pins] new loads of $name behind [get_full_name $buffer]"
 }
 
 # DEAD LOGIC
@@ -468,6 +538,9 @@ foreach net [$block getNets] {
         incr rerouted
     }
 }
+set listing [open $results/eco_added.txt w]
+puts $listing [join $added \n]
+close $listing
 puts "ECO cells added [llength $added] ([join [lmap {kind count} $classes {format "%s %d" $kind $count}] {, }])"
 puts "ECO cells removed [llength $removed], moved $moved, resized $resized"
 puts "ECO nets with changed pins $rerouted"
