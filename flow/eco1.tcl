@@ -169,11 +169,12 @@ foreach name $eco_new_registers {
 
 # CLOCK OF THE NEW REGISTERS
 # The patch hangs each new register on the clock leaf of a neighbour under the same clock gate, which would double some
-# leaves' loads and their slew. The new registers take a leaf buffer of their own instead, a copy of their neighbours'
-# leaf buffer on the same net, at their mean place.
+# leaves' loads and their slew. The new registers take leaf buffers of their own instead, copies of their neighbours'
+# leaf buffer on the same net. A copy drives at most five registers that lie within 8 um of each other in x, from their
+# mean place, since one copy for all 16, spread over 50 um, clocked them 20 ps after every other register.
 set clock_groups [dict create]
 foreach entry $scan_registers {
-    set inst [lindex $entry 1]
+    lassign $entry x inst
     set leaf [[$inst findITerm CLK] getNet]
     set driver {}
     foreach term [$leaf getITerms] {
@@ -182,33 +183,46 @@ foreach entry $scan_registers {
         }
     }
     if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} continue
-    dict lappend clock_groups [[[$driver findITerm A] getNet] getName] [list $inst $driver]
+    dict lappend clock_groups [[[$driver findITerm A] getNet] getName] [list $x $inst $driver]
 }
 set clock_buffers {}
-dict for {source members} $clock_groups {
-    set serial [llength $clock_buffers]
-    set driver [lindex $members 0 1]
-    set buffer [odb::dbInst_create $block [$driver getMaster] eco1_clock_leaf$serial]
-    set net [odb::dbNet_create $block eco1_clock_leaf_net$serial]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [$block findNet $source]
-    [$buffer findITerm Y] connect $net
-    set xs {}
-    set ys {}
-    foreach member $members {
-        set inst [lindex $member 0]
-        set clock_pin [$inst findITerm CLK]
-        $clock_pin disconnect
-        $clock_pin connect $net
-        lassign [center $inst] x y
-        lappend xs $x
-        lappend ys $y
+set group_span [expr {8 * $micron}]
+dict for {source entries} $clock_groups {
+    set groups {}
+    set group {}
+    foreach entry [lsort -integer -index 0 $entries] {
+        if {[llength $group] == 5 || ([llength $group] > 0 && [lindex $entry 0] - [lindex $group 0 0] > $group_span)} {
+            lappend groups $group
+            set group {}
+        }
+        lappend group $entry
     }
-    $buffer setLocation [expr {round([::tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-        [expr {round([::tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    $buffer setPlacementStatus PLACED
-    lappend clock_buffers $buffer
-    puts "ECO clock: [llength $members] new registers on [$buffer getName], a copy of [$driver getName] on $source"
+    lappend groups $group
+    foreach members $groups {
+        set serial [llength $clock_buffers]
+        set driver [lindex $members 0 2]
+        set buffer [odb::dbInst_create $block [$driver getMaster] eco1_clock_leaf$serial]
+        set net [odb::dbNet_create $block eco1_clock_leaf_net$serial]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [$block findNet $source]
+        [$buffer findITerm Y] connect $net
+        set xs {}
+        set ys {}
+        foreach member $members {
+            set inst [lindex $member 1]
+            set clock_pin [$inst findITerm CLK]
+            $clock_pin disconnect
+            $clock_pin connect $net
+            lassign [center $inst] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        $buffer setLocation [expr {round([::tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+            [expr {round([::tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        $buffer setPlacementStatus PLACED
+        lappend clock_buffers $buffer
+        puts "ECO clock: [llength $members] new registers on [$buffer getName], a copy of [$driver getName] on $source"
+    }
 }
 
 # Chain link: the start flop nearest to the new registers whose QN drives the next flop's SI directly.
