@@ -37,11 +37,14 @@ eco1-bench: eco1-source
 $(ECO1)/stamps/synth: $(ECO1_SOURCE)/design.json FORCE
 	$(call stamp,$(SYNTH_VERSION) $(LANES) $(SYNTH_KEEP_HIERARCHY) $(SYNTH_LIBS),$(ECO1_RTL) $(CONSTRAINTS) tools/synth.tcl)
 
+ifeq ($(FLOW_BUILD),build/flow)
 $(ECO1_SYNTH): $(ECO1)/stamps/synth
 	@mkdir -p $(ECO1)/synth/stages $(ECO1)/synth/reports $(ECO1)/logs
 	RTL_FILES="$(ECO1_RTL)" SYNTH_OUT=$@ SYNTH_STAGES=$(ECO1)/synth/stages SYNTH_REPORTS=$(ECO1)/synth/reports \
 	    $(call synth_recipe,$(ECO1)/logs/synth.log)
 	@grep -E "FLOW-040" $(ECO1)/logs/synth.log
+
+endif
 
 eco1-synth: $(ECO1_SYNTH)
 
@@ -93,9 +96,9 @@ eco1-removed: $(ECO1_RESULTS)/eco.def
 	@grep '^ECO removed' $(ECO1_LOGS)/eco.log | awk '{ printf "    \"%s\",\n", $$3 }'
 
 # VIEWS OF RELEASE 1.3
-# The released recipes, on the ECO's folder; its layout is made above, so make takes it as it stands.
+# The released recipes, on the ECO's folder; its layout is made above, so make takes it as it stands (LAYOUT_GIVEN).
 ECO1_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO1_FLOW) SYNTH_OUT=$(ECO1_SYNTH) CHECKS_DIR=$(ECO1)/checks \
-    SIGNOFF_OUT=build/signoff/eco1 SIGNOFF_CONFIG=signoff/tenorite_cpf_eco1.toml -o $(ECO1_RESULTS)/eco.def
+    SIGNOFF_OUT=build/signoff/eco1 SIGNOFF_CONFIG=signoff/tenorite_cpf_eco1.toml LAYOUT_GIVEN=1
 
 eco1: $(ECO1_RESULTS)/eco.def
 	$(ECO1_MAKE) handoff
@@ -118,7 +121,7 @@ eco1-picture: eco1
 # printed them. A part that fails is noted in the failures file and the others still run.
 ECO1_SIGNOFF_OUT := build/signoff/eco1
 ECO1_CHECK_INPUTS := CHECKS_NETLIST=$(ECO1_FLOW)/final/$(TOP).v CHECKS_DEF=$(ECO1_FLOW)/final/$(TOP).def \
-    STITCH_LOG=$(ECO1_LOGS)/eco.log
+    STITCH_LOG=$(ECO1_LOGS)/eco.log RESET_X_RTL="$(ECO1_RTL)"
 
 .PHONY: eco1-signoff
 eco1-signoff: eco1 eco1-source

@@ -145,11 +145,14 @@ $(LAYOUT_RESULTS)/eco_%.sdc: $(LAYOUT_RESULTS)/route_ss.arrival $(LAYOUT_RESULTS
 	python3 flow/handoff_sdc.py constraints/$(call view_mode,$*).sdc --corner $(call view_corner,$*) \
 	    --arrivals $(LAYOUT_RESULTS)/route_$(call view_corner,$*).arrival --out $@
 
-# The last hold repair and the fill, on the routed layout
+# The last hold repair and the fill, on the routed layout. LAYOUT_GIVEN leaves the rule out, for a folder whose
+# layout another stage made, such as an ECO's; it reaches nested makes, where -o would not.
+ifndef LAYOUT_GIVEN
 $(LAYOUT_RESULTS)/eco.def: $(FLOW_BUILD)/stamps/eco
 	@mkdir -p $(LOGS)
 	$(call layout_recipe,flow/eco.tcl,$(LOGS)/eco.log)
 	@grep -E "^STAGE|^Design area|^ROUTE|^FILL [0-9]" $(LOGS)/eco.log
+endif
 
 # FINAL VIEWS
 # Everything that is handed off is written under build/, and nothing is copied into the repository. Each view is read
