@@ -160,8 +160,9 @@ and the address decode held.
      - The trailer takes its number from a 16-bit register of its own on
        the EVENTS clock gate, cleared only by the core reset. The ECO adds
        16 scan flops, stitched into the nearest chain link.
-     - Bench runs that clear EVENTS under traffic and compare every trailer
-       word with the model; the ECO's frozen and scan checks.
+     - Bench run ``regs`` clears every counter under the ``basic`` traffic
+       and compares every trailer word with the model; ECO 1's frozen
+       check and scan checks (run 23).
    * - E2
      - A read and the following clear are two requests some 60 to 100 core
        cycles apart, so the events counted between them are in neither run.
@@ -172,8 +173,8 @@ and the address decode held.
        the exact method, reads at each run boundary and differences modulo
        2^32, which needs no clear. The clear stays as the specification
        asks; no atomic read-and-clear is added.
-     - Interface notes; bench runs check the count after a clear against
-       the events that followed it.
+     - Interface notes; bench run ``drops`` replays the same traffic with
+       reads and with clears at fixed edges and checks each count.
    * - E3
      - The outcome of a clear that meets an increment was stated only inside
        the register block, where no port can see it.
@@ -182,8 +183,9 @@ and the address decode held.
        after the ``cfg_clk`` edge that accepts the request), the bound at
        the ports, and a port-level form of the rule: a read and a clear
        taken at the same edge see every increment exactly once.
-     - Bench sweep of a read and of a clear across an increment at the same
-       offsets, summed per offset.
+     - Bench run ``drops``: a read and a clear swept over eight edges
+       across a dropped word's increment, summed per edge, and replays that
+       put a clear on an increment of EVENTS, CANDS and VTX_DROPS.
    * - E4
      - The clear's decode of the held address reaches four clock-gate
        enables and 128 counter inputs from ``cfg_clk`` registers, and must
@@ -192,14 +194,17 @@ and the address decode held.
      - None in the RTL. The held request fields are already bounded by a
        2 ns maximum delay to every ``clk`` endpoint, which takes in the new
        enables and inputs, and they are declared a qualified crossing.
-     - Sign-off timing, exceptions and crossings checks of ECO 1.
+     - Sign-off timing, exceptions and crossings checks of ECO 1 (run 23).
    * - E5
      - The outcome of both resets falling while a clear is in flight was not
        stated.
      - medium
      - A row in the interface notes' collisions: no ``reg_ack``, and the
        counter reads 0 after the resets.
-     - Bench run with both resets during a clear.
+     - Bench run ``drops``: a clear in flight at ``rst_n`` alone,
+       ``cfg_rst_n`` alone and both, over a range of offsets, and a clear
+       as the first access after each. The register-reset cases run with
+       the traffic drained.
    * - E6
      - The register map still showed the counters as read-only, a 1.2
        register sweep would now clear them, and the wording of the register
@@ -208,4 +213,5 @@ and the address decode held.
      - Mode RWC with contents counted since the reset or the last clear, a
        note on 1.2 software in the interface and integration notes, and the
        register reset case reworded.
-     - Bench run writing ID, the counters and an unused address.
+     - Bench run ``regs``: writes to ID and 12 unused addresses ignored,
+       clears with varied data leave ID and every RW register as they were.

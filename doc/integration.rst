@@ -6,7 +6,51 @@ with its abstract, netlist, parasitics, constraints and timing models. These
 notes give what the chip team needs to place it, feed it, time it and test
 it. Figures come from sign-off run 21, ``make signoff`` in a fresh clone
 of commit 1556bc9 (release 1.2), and from the views that its
-``make handoff`` wrote.
+``make handoff`` wrote. Release 1.3, below, is an ECO on that layout, with
+its figures from sign-off run 23.
+
+Release 1.3
+-----------
+
+Release 1.3 is ECO 1 on the 1.2 layout. For integration it changes the
+register map and nothing at the pins:
+
+- The four statistics counters (0x0005 to 0x0008) are cleared by a write of
+  any data, mode RWC in ``doc/interface.rst``. Software written for 1.2 that
+  writes to these addresses, a register sweep for instance, now clears the
+  counters. The trailer's event number still counts from the core reset.
+- Ports, pins, pin order and outline are those of 1.2, and so are the
+  placement and the clock tree but for the cells that the ECO names: the
+  sign-off's frozen check of run 23 compared them with the 1.2 layout. The
+  ECO adds no strap to the power grid.
+- The constraints are 1.2's files, unchanged. The hand-off views of 1.3
+  (``make handoff`` writes both releases, 1.3's under
+  ``build/eco1/flow/final``) are regenerated from the ECO's layout and read
+  back as before.
+- Port timing moved only at the outputs that the core reset's nets reach,
+  which the patch loads. The table gives the flow's worst slack in ps by
+  port group in ``func`` at SS, from the ECO stage of 1.2 and of 1.3 in
+  run 23, with the same port delays. At FF no group moved by more than
+  4.1 ps of setup or 0.3 ps of hold.
+
+  ==========  ==========  ==========  ==========  =========  ==========
+  Group       Setup 1.2   Setup 1.3   Change      Hold 1.2   Hold 1.3
+  ==========  ==========  ==========  ==========  =========  ==========
+  trk_in           139.1       139.2        +0.0       47.2        47.2
+  trk_ready        159.2       152.1        -7.1      231.4       231.4
+  vtx_in           307.8       307.8        +0.0       35.9        35.9
+  vtx_ready        307.0       299.9        -7.1      132.9       132.9
+  cand_ready       167.5       167.9        +0.4       40.7        40.1
+  cand_out          63.4        54.7        -8.8       81.5        81.8
+  reg_in          4000.9      4000.9        +0.0       40.2        40.2
+  reg_out         4066.8      4066.8        +0.0       89.5        89.5
+  scan_in          223.8       223.7        -0.1       35.1        35.4
+  scan_out         167.2       166.9        -0.2       81.8        81.8
+  resets           675.0       675.2        +0.2       none        none
+  ==========  ==========  ==========  ==========  =========  ==========
+
+- The sign-off's port budgets and its skew at port registers pass on 1.3 in
+  run 23 (@PORTSKEW@).
 
 Outline
 -------

@@ -28,6 +28,7 @@ P2    bf0c3a2 (1)   place       +30.2   0      -5.8   n/a       n/a      18,088 
 15    ca61606 (2)   final       +23.3   0      +5.2   0         30       16,490 (57.9)
 18    dc92ee1 (3)   final       +19.8   0      +12.9  0         30       16,429 (57.7)
 21    1556bc9 (4)   final       +30.4   0      +12.3  0         30       16,191 (56.9)
+23    a4de653 (5)   ECO 1       +27.1   0      +12.3  0         30       16,213 (57.0)
 ====  ============  ==========  ======  =====  =====  ========  =======  ===============
 
 - (1) The netlist of the first RTL, with 31-stage lanes (105,465 cells at
@@ -45,6 +46,9 @@ P2    bf0c3a2 (1)   place       +30.2   0      -5.8   n/a       n/a      18,088 
   and lane stage 8 gated by the tangency test (87,461 cells at synthesis),
   the leakage recovery and the ECO stage's scenes by mode and corner; its
   trials are in ``run20_power``.
+- (5) ECO 1 on run 21's layout: the changed cones of the resynthesised
+  patched RTL (87,465 cells at synthesis) with 105 dead start cells removed
+  and none moved (``run23_eco1``). Slack and area are the ECO stage's.
 - Runs P1 and P2: the first timing-driven placements on the L outline with
   the banks as mirrored pairs. P2 stitched the eight chains after a first
   placement. Both were within the 50 ps allowance before the tree, so the
@@ -146,3 +150,8 @@ with a clock skew of 26.9 ps and 6,288 hold cells. Run 19 is the release run of 
 record check on its new power figure, and run 21 is release 1.2's record
 run from a fresh clone, at 21.80 mW (``run20_power``). Run 22 is the
 release run of 1.2 (``run22_release``).
+Run 23 is ``make signoff`` from a fresh clone of release 1.3's first
+candidate, which rebuilt release 1.2 unchanged and signed ECO 1 with its
+equivalence open; its clock skew of 50.6 ps led to the split leaves of the
+final ECO (``run23_eco1``). Run 24 is the release run of 1.3
+(``run24_release``).

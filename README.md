@@ -13,16 +13,57 @@ L-shaped outline whose north-east quarter belongs to the vertex finder.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed design of sign-off run 21 (drawn by `make picture`,
-reduced by `make layout-picture`). The six sector banks stand in mirrored
-pairs on the north edge, the candidate buffer at the middle of the south
-edge.
+The picture is the routed design of release 1.3 in sign-off run 23 (drawn
+by `make picture`, reduced by `make layout-picture`). The six sector banks
+stand in mirrored pairs on the north edge, the candidate buffer at the
+middle of the south edge.
+
+## Release 1.3: ECO 1
+
+Release 1.3 lets a write of any data clear each statistics counter
+(EVENTS, CANDS, TRK_DROPS and VTX_DROPS at 0x0005 to 0x0008), so that run
+control can zero them between runs while traffic flows. It was taken as a
+functional ECO on the routed 1.2 layout: the released RTL, testbench and
+scripts stay as they are, the RTL and test patches stand in `eco/eco1/`,
+and `flow/eco1.tcl` edits the 1.2 database after its ECO stage with the
+changed cones, which `flow/eco_cones.py` takes from a resynthesis of the
+patched copy. The trailer's event number moved to a register of its own,
+so a clear does not renumber the trailers (review case E1 in
+`doc/design_review.rst`). Figures come from sign-off run 23, `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone of commit a4de653, which ran the
+sign-off of the 1.2 base and of ECO 1 (`runs/run23_eco1.rst`), with the
+ECO's clock leaves split after it, and from release run 24 where a row says
+so.
+
+| Figure | 1.2 (run 21) | 1.3 target | 1.3 (run 23) |
+|---|---|---|---|
+| Cells added by the ECO, fill aside | none | at most 400, counted by class | 327: 116 AND2, 43 INV, 42 AO32, 23 BUF, 18 OA211, 16 AO332, 16 scan flops, 14 AND3, 39 others; met |
+| Start cells moved | none | 0 | 0, met |
+| Start cells removed | none | only cells that the patch makes dead, each named | 105, each named with the net that lost its load (`make eco1-removed`, the `[frozen]` table); met |
+| Nets rerouted | none | recorded, aim at most 1,000 | 790, met |
+| Setup slack at SS | +37.3 ps | at least +25 ps | +36.2 ps, met |
+| Hold slack at FF, `func` and `shift` | +10.6 ps | at least +10 ps | +10.6 ps, met |
+| Clock skew over all `clk` pins, macros included | 30.8 ps | at most 35 ps | 34.4 ps by the tree check after the leaves were split (50.6 ps in run 23), met |
+| Workload power at TT | 21.80 mW | at most 22.0 mW | 21.81 mW, met |
+| Ports, pins and the timing models' arcs at the ports | as 1.2 | unchanged pins; models regenerated, port slack by group against 1.2 | pins unchanged (frozen check); models regenerated and read back; outputs behind the core reset 7 to 9 ps less setup slack at SS (`doc/integration.rst`) |
+| Everything else that 1.2 passes | pass | pass | pass but equivalence: DRC, LVS, drop (0.78%), SLVT share 3.9%, coverage 100%/99.7%, mutants 30/30 and 20/20, `bench_event_cycles` 239, rtl check, own, tree and power-table checks; equivalence leaves 98 registers undecided (pending) |
+
+ECO 1 passes every target above but the equivalence check, which leaves
+the 98 registers of the four tolerance multipliers undecided, so its
+sign-off ends with SIGNOFF OPEN and release 1.3 is not signed off (see
+Status). The 1.2 base gave SIGNOFF PASS again in the same run, with every
+figure as recorded in run 21. `runs/eco1_layout.png` shows where the new
+cells went, along the south edge with the register block and the candidate
+buffer. The release run, run 24, is recorded in `runs/run24_release.rst`.
 
 ## Targets and results
 
-Figures come from sign-off run 21, `make signoff` in a fresh clone of commit
-1556bc9 (release 1.2), unless a row names another source. Run records are in
-`runs/`.
+These are the targets of the specification and the figures of the 1.2
+layout, on which release 1.3 is an ECO. Figures come from sign-off run 21,
+`make signoff` in a fresh clone of commit 1556bc9 (release 1.2), unless a
+row names another source; run 23 rebuilt the 1.2 base from release 1.3's
+commit and recorded every one of its figures again unchanged. Run records are
+in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -99,6 +140,14 @@ the hold-cell row stays (5,548 cells in run 21).
 
 ## Status
 
+Release 1.3 is **not signed off**: in run 23 the sign-off of ECO 1 ends
+with SIGNOFF OPEN, because its equivalence check leaves the 98 registers of
+the four tolerance multipliers undecided against the resynthesis (the
+pending row `tenorite_cpf-eco1:equiv:registers`); every other check of
+ECO 1, its own, tree and power-table checks, and its targets above pass.
+The 1.2 base, on which it is an ECO, is signed off, as below, and run 23
+gave it SIGNOFF PASS again.
+
 The block is **signed off** at release 1.2: sign-off run 21, one
 `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit 1556bc9 on
 the committed files alone, ends with SIGNOFF PASS (29 checks passed;
@@ -134,8 +183,20 @@ does (`runs/run20_power.rst`). Earlier, run 13 closed the static drop with clock
 a macro grid, wider M8 straps and stage clock gates, which took the workload
 power from 81.2 to 24.0 mW (`runs/run13_closure.rst`).
 
-Open or not checked, as listed in `runs/run20_power.rst` and the
-integration notes:
+Open or not checked, as listed in `runs/run20_power.rst`,
+`runs/run23_eco1.rst` and the integration notes:
+
+- ECO 1's equivalence against its resynthesis is undecided on the four
+  tolerance multipliers, which the resynthesis builds anew. The rtl check
+  on the same netlist passes, the gate-level bench passes, and the cone
+  script finds no input of the final netlist that differs from the
+  resynthesis. Our own equivalence tool proves the 1.2 netlist and the
+  resynthesis equal to their RTL but reports a difference at
+  `cand_data[30]` on ECO 1's netlist, on a witness that it marks incomplete;
+  this is not resolved.
+- ECO 1's skew over all `clk` pins is 34.4 ps against the bound of 35:
+  the new registers' leaves are still the latest pins. The flow's own
+  timing of the ECO's layout is within 0.6 ps of the bound only.
 
 - The hold-cell count (5,548 against release 1.1's 4,000) is still missed.
 - The flow (up to 13.5 ps) and the timing models (up to 5.0 ps) do not agree
@@ -164,13 +225,20 @@ mutants, `bench_event_cycles` 239, equivalence proved): clock gates on the
 register groups that ran on the free clock while they held (commit a910b9a,
 -1.34 mW with the leakage recovery) and lane stage 8 clocked only behind a
 pair that passes the tangency test (commit 28aee5d, -1.02 mW).
+Release 1.3 leaves the RTL as frozen and carries one change as an ECO
+patch, `eco/eco1/rtl.patch`, with its test patch `eco/eco1/tests.patch`:
+a register write clears each statistics counter, because run control must
+zero them between runs while traffic flows and only the core reset did, and
+the trailer's event number moves to a register of its own so that a clear
+leaves the trailers' numbering as it was.
 
 ## Release 1.2
 
 Release 1.2 is commit a46d90a: the design of commit 1556bc9 with its notes
-and records. Its figures come from sign-off run 21 (commit 1556bc9), which
-gave SIGNOFF PASS, and `runs/signoff.csv` and `runs/layout.png` are that
-run's. The release run, run 22, was `make signoff` with
+and records, and it still builds from release 1.3's commit, whose
+`make signoff` rebuilds it first. Its figures come from sign-off run 21
+(commit 1556bc9), which gave SIGNOFF PASS; run 23 recorded the same figures
+for it in `runs/signoff.csv`. The release run, run 22, was `make signoff` with
 `SIGNOFF_ARGS=--release` in a fresh clone of commit a46d90a: SIGNOFF PASS
 under the release bars (30 checks passed, the record check's 18 figures
 within 2% of run 21's), every own, tree and power-table check passing, and
@@ -210,6 +278,7 @@ and every figure equal to that README's (`runs/run16_release.rst`).
 | `sim/` | behavioural models of the two register-file macros with their LEF pins |
 | `model/` | bit-exact reference model, case generator and its self-check |
 | `tb/`, `tests/` | top-level testbench, generated cases, lane unit test, scan and reset checks |
+| `eco/` | the RTL and test patches of each ECO, applied by make to a copy under `build/` |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing and hand-off scripts |
 | `scripts/` | own checks: floorplan targets, scan chains, SLVT share, clock tree, hold cells, power table and port timing |
@@ -228,24 +297,26 @@ block off.
 
 | Command | What it does |
 |---|---|
-| `make test` | model self-check, then `signoff run --only lock,design,bench,coverage,mutants` (the test command of CI) |
+| `make test` | model self-check, `signoff run --only lock,design,bench,coverage,mutants`, then ECO 1's patched bench (`make eco1-bench`: `signoff run` of `signoff/tenorite_cpf_eco1.toml --only design,bench`); the test command of CI |
 | `make place check` | synthesis, floorplan, scan swap and stitch, global placement, and the flow and floorplan checks |
 | `make equivalence` | proves the placed, scan-stitched netlist equal to the RTL (shift held off) |
 | `make early` | early sign-off of the constraints and taps on the placed design |
 | `make route` | clock tree with scan chains by clock leaf, global and detailed routing |
 | `make eco` | the last hold repair on the routed layout, then the fill with its gate-pitch check |
-| `make handoff` | final layout, GDS and every hand-off view under `build/flow/final/`, each read back by its consumer (also `make final`, `make views`) |
+| `make handoff` | final layout, GDS and every hand-off view under `build/flow/final/` (1.2) and `build/eco1/flow/final/` (1.3), each read back by its consumer (also `make final`, `make views` for 1.2 alone) |
 | `make own-checks` | scan chains and shift, X after reset, SLVT share |
 | `make tree-checks` | clock latency by branch and skew over every `clk` pin at SS and FF (at most 35 ps at SS), hold cells by the pin class they end on |
 | `make power-table` | workload power at TT by unit and by cell class from the sign-off's instance table and the final netlist; fails above 2% unattributed (`POWER_TABLE_BEFORE="TABLE NETLIST"` compares two runs) |
 | `make port-timing` | worst slack by port group, mode and corner in the flow, the timing models, the hand-off constraints and a sign-off run (`PORT_SIGNOFF`), side by side; fails beyond `PORT_TOLERANCE` (1 ps) |
-| `make signoff` | rebuilds every stage and view from the committed files, compares the feed points with the `[power]` table, runs the sign-off command, the own checks on the final netlist and DEF, the floorplan checks, the tree checks and the power table; prints each verdict and exits non-zero on any failure (`SIGNOFF_ARGS` passes options to the command) |
+| `make eco1-source`, `eco1-synth`, `eco1-layout` | ECO 1: applies both patches to a copy under `build/eco1/source`, resynthesises the copy, and runs the ECO stage on the 1.2 layout after its ECO stage (`make eco1-removed` prints the start cells that it removed, `make eco1-picture` draws the new cells) |
+| `make signoff` | rebuilds every stage and view from the committed files, compares the feed points with the `[power]` table, runs the sign-off command, the own checks on the final netlist and DEF, the floorplan checks, the tree checks and the power table, for the 1.2 base and then for ECO 1; prints each verdict and exits non-zero on any failure (`SIGNOFF_ARGS` passes options to the command) |
 
 `build/` holds every result and is not committed. `.ci/run` installs what it
 needs and runs the landing checks (`make test`, placement, the flow and
 floorplan checks, equivalence and the early sign-off); with an empty `HOME`
 it took 18 min 33 s on three cores at commit be42de1, 18 min 46 s at
-commit 9380aa1 and 14 min 48 s at commit 1556bc9. Set `CPUS` and
+commit 9380aa1, 14 min 48 s at commit 1556bc9 and 19 min 47 s at commit
+a4de653, which added ECO 1's patched bench. Set `CPUS` and
 `THREADS` to pin a run's cores (default `0-3` and 4). A complete
 `make signoff` took 50 minutes on twelve cores in run 21 (about 16 for the
 flow and views, 26 for the sign-off command, the rest for the own checks)
