@@ -30,7 +30,7 @@ register map and nothing at the pins:
 - Port timing moved only at the outputs that the core reset's nets reach,
   which the patch loads. The table gives the flow's worst slack in ps by
   port group in ``func`` at SS, from the ECO stage of 1.2 and of 1.3 in
-  run 23, with the same port delays. At FF no group moved by more than
+  run 23 (before the clock leaves were split), with the same port delays. At FF no group moved by more than
   4.1 ps of setup or 0.3 ps of hold.
 
   ==========  ==========  ==========  ==========  =========  ==========
@@ -50,7 +50,7 @@ register map and nothing at the pins:
   ==========  ==========  ==========  ==========  =========  ==========
 
 - The sign-off's port budgets and its skew at port registers pass on 1.3 in
-  run 23 (@PORTSKEW@).
+  runs 23 and 24.
 
 Outline
 -------

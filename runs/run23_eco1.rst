@@ -10,7 +10,7 @@ that run 21 signed off. Run 23 is ``make signoff SIGNOFF_ARGS=--record`` in
 a fresh clone of commit a4de653 (``CPUS=0-11 THREADS=8``), which rebuilt
 the 1.2 base and ECO 1 and ran the sign-off of both. It found the new
 registers' clock 20 ps late, so the ECO stage was changed once more and
-run 24, the release run, signed the final ECO off (``run24_release``).
+run 24 signed the final ECO (``run24_eco1_signoff``).
 
 The patch
 ---------
@@ -190,7 +190,7 @@ The scan, reset, SLVT and floorplan checks had run before and judged the
 ECO's netlist and DEF.
 
 Run 24 is the sign-off of the final ECO; its figures are in
-``run24_release`` and the README.
+``run24_eco1_signoff`` and the README.
 
 Picture
 -------

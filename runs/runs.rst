@@ -29,6 +29,7 @@ P2    bf0c3a2 (1)   place       +30.2   0      -5.8   n/a       n/a      18,088 
 18    dc92ee1 (3)   final       +19.8   0      +12.9  0         30       16,429 (57.7)
 21    1556bc9 (4)   final       +30.4   0      +12.3  0         30       16,191 (56.9)
 23    a4de653 (5)   ECO 1       +27.1   0      +12.3  0         30       16,213 (57.0)
+24    c81a083 (5)   ECO 1       +30.4   0      +12.3  0         30       16,215 (57.0)
 ====  ============  ==========  ======  =====  =====  ========  =======  ===============
 
 - (1) The netlist of the first RTL, with 31-stage lanes (105,465 cells at
@@ -153,5 +154,7 @@ release run of 1.2 (``run22_release``).
 Run 23 is ``make signoff`` from a fresh clone of release 1.3's first
 candidate, which rebuilt release 1.2 unchanged and signed ECO 1 with its
 equivalence open; its clock skew of 50.6 ps led to the split leaves of the
-final ECO (``run23_eco1``). Run 24 is the release run of 1.3
-(``run24_release``).
+final ECO (``run23_eco1``). Run 24 was to be the release run of 1.3; the
+sign-off command refuses ``--release`` with ``--record``, so it became the
+record of the final ECO on a fresh clone's build, and no release run was
+made (``run24_eco1_signoff``).
