@@ -142,6 +142,21 @@ What failed and how it was fixed
   ``cand_data[30]`` on the ECO netlist, on a witness that it marks
   incomplete and that none of these checks reproduces. We have not resolved
   that.
+- After run 24 two more attempts at the equivalence were made, neither of
+  which changed the flow (the tool notes in ``tools/README.rst`` give the
+  commands and messages). The synthesis followed a choices file in which the
+  four multipliers' planning figures were put back to the released run's:
+  it followed all 257 operators and gave the same netlist as before, so the
+  plan is not what differs. The cells are: the cone of one product bit has
+  452 cells in the released synthesis and 538 in the resynthesis, over the
+  same 46 leaf registers, and each netlist has another latest path, so the
+  mapping follows the timing of the whole design. Our equivalence tool,
+  run on the ECO netlist against the patched RTL with the released hints,
+  with both syntheses' hints, and with the reset named in two modes, ended
+  not equivalent on an incomplete witness whose 17 failing points carry the
+  same values in both designs, or inconclusive at its 30-minute budget. No
+  check has proved the ECO netlist equal to the patched RTL, and the
+  pending row stands with these three attempts.
 
 Figures
 -------
