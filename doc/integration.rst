@@ -7,7 +7,7 @@ notes give what the chip team needs to place it, feed it, time it and test
 it. Figures come from sign-off run 21, ``make signoff`` in a fresh clone
 of commit 1556bc9 (release 1.2), and from the views that its
 ``make handoff`` wrote. Release 1.3, below, is an ECO on that layout, with
-its figures from sign-off run 23.
+its figures from sign-off run 24 and its port timing from release run 25.
 
 Release 1.3
 -----------
@@ -21,36 +21,40 @@ register map and nothing at the pins:
   counters. The trailer's event number still counts from the core reset.
 - Ports, pins, pin order and outline are those of 1.2, and so are the
   placement and the clock tree but for the cells that the ECO names: the
-  sign-off's frozen check of run 23 compared them with the 1.2 layout. The
+  sign-off's frozen check of runs 23 to 25 compared them with the 1.2 layout. The
   ECO adds no strap to the power grid.
 - The constraints are 1.2's files, unchanged. The hand-off views of 1.3
   (``make handoff`` writes both releases, 1.3's under
   ``build/eco1/flow/final``) are regenerated from the ECO's layout and read
   back as before.
-- Port timing moved only at the outputs that the core reset's nets reach,
-  which the patch loads. The table gives the flow's worst slack in ps by
-  port group in ``func`` at SS, from the ECO stage of 1.2 and of 1.3 in
-  run 23 (before the clock leaves were split), with the same port delays. At FF no group moved by more than
-  4.1 ps of setup or 0.3 ps of hold.
+- Setup slack at the ports moved by more than 1 ps only at the outputs
+  that the core reset's nets reach, which the patch loads; ``scan_in``
+  gained 2.3 ps of hold slack at SS. The table gives the sign-off's worst slack in ps by
+  port group in ``func`` at SS, for 1.2 and 1.3 from the same build, the
+  release run 25 (``make port-timing`` on each configuration), with the same
+  port delays. At FF no group moved by more than 6.0 ps of setup
+  (``cand_out``) or 0.4 ps of hold. The hand-off constraints agree with
+  the sign-off within 0.1 ps on both releases; the flow and the timing
+  models do not within 1 ps (Clocks and port timing, below).
 
   ==========  ==========  ==========  ==========  =========  ==========
   Group       Setup 1.2   Setup 1.3   Change      Hold 1.2   Hold 1.3
   ==========  ==========  ==========  ==========  =========  ==========
-  trk_in           139.1       139.2        +0.0       47.2        47.2
-  trk_ready        159.2       152.1        -7.1      231.4       231.4
-  vtx_in           307.8       307.8        +0.0       35.9        35.9
-  vtx_ready        307.0       299.9        -7.1      132.9       132.9
-  cand_ready       167.5       167.9        +0.4       40.7        40.1
-  cand_out          63.4        54.7        -8.8       81.5        81.8
-  reg_in          4000.9      4000.9        +0.0       40.2        40.2
-  reg_out         4066.8      4066.8        +0.0       89.5        89.5
-  scan_in          223.8       223.7        -0.1       35.1        35.4
-  scan_out         167.2       166.9        -0.2       81.8        81.8
-  resets           675.0       675.2        +0.2       none        none
+  trk_in           140.6       141.2        +0.6       43.9        44.7
+  trk_ready        172.8       165.0        -7.8      220.9       220.2
+  vtx_in           315.4       316.0        +0.6       33.7        34.4
+  vtx_ready        314.9       307.1        -7.8      129.1       128.4
+  cand_ready       172.6       173.6        +1.0       40.2        39.8
+  cand_out          74.0        62.2       -11.8       79.8        79.4
+  reg_in          4008.8      4008.8        +0.0       39.4        39.4
+  reg_out         4078.9      4078.8        -0.1       87.0        87.0
+  scan_in          219.7       220.2        +0.5       34.2        36.5
+  scan_out         170.1       169.3        -0.8       79.3        79.3
+  resets           671.9       672.5        +0.6       none        none
   ==========  ==========  ==========  ==========  =========  ==========
 
 - The sign-off's port budgets and its skew at port registers pass on 1.3 in
-  runs 23 and 24.
+  runs 23, 24 and 25.
 
 Outline
 -------

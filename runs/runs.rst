@@ -156,5 +156,7 @@ candidate, which rebuilt release 1.2 unchanged and signed ECO 1 with its
 equivalence open; its clock skew of 50.6 ps led to the split leaves of the
 final ECO (``run23_eco1``). Run 24 was to be the release run of 1.3; the
 sign-off command refuses ``--release`` with ``--record``, so it became the
-record of the final ECO on a fresh clone's build, and no release run was
-made (``run24_eco1_signoff``).
+record of the final ECO on a fresh clone's build (``run24_eco1_signoff``).
+Run 25 is the release run of 1.3 under ``--release`` alone: SIGNOFF PASS for
+the 1.2 base and SIGNOFF FAIL for ECO 1 on its pending equivalence item,
+with every figure as recorded (``run25_release``).

@@ -46,7 +46,7 @@ registers' clock leaves (`runs/run23_eco1.rst`).
 | Hold slack at FF, `func` and `shift` | +10.6 ps | at least +10 ps | +10.6 ps, met |
 | Clock skew over all `clk` pins, macros included | 30.8 ps | at most 35 ps | 34.4 ps by the tree check, met; the sign-off's own figure reads 36.0 ps |
 | Workload power at TT | 21.80 mW | at most 22.0 mW | 21.81 mW, met |
-| Ports, pins and the timing models' arcs at the ports | as 1.2 | unchanged pins; models regenerated, port slack by group against 1.2 | pins unchanged (frozen check); models regenerated and read back; outputs behind the core reset 7 to 9 ps less setup slack at SS (`doc/integration.rst`) |
+| Ports, pins and the timing models' arcs at the ports | as 1.2 | unchanged pins; models regenerated, port slack by group against 1.2 | pins unchanged (frozen check); models regenerated and read back; the outputs that the core reset reaches have 7.8 to 11.8 ps less setup slack at SS by the sign-off, release run 25 (`doc/integration.rst`) |
 | Everything else that 1.2 passes | pass | pass | pass but equivalence: DRC, LVS, drop (0.78%), SLVT share 3.9%, coverage 100%/99.7%, mutants 30/30 and 20/20, `bench_event_cycles` 239, rtl check, own, tree and power-table checks; equivalence leaves 98 registers undecided (pending) |
 
 ECO 1 passes every target above but the equivalence check, which leaves
@@ -55,9 +55,18 @@ sign-off ends with SIGNOFF OPEN and release 1.3 is not signed off (see
 Status). The 1.2 base gave SIGNOFF PASS again in run 23, with every
 figure as recorded in run 21. `runs/eco1_layout.png` shows where the new
 cells went, along the south edge with the register block and the candidate
-buffer. No release run under `--release` was made for 1.3: the command
-refuses `--release` together with `--record`, which the final ECO needed,
-and the session had no time for a second full run.
+buffer.
+
+Release 1.3 is commit 288ee10. Its release run, run 25, was `make signoff`
+with `SIGNOFF_ARGS=--release` in a fresh clone of that commit: the 1.2 base
+gave SIGNOFF PASS under the release bars (30 checks passed, its 18 record
+figures within tolerance of run 21's), and ECO 1 gave SIGNOFF FAIL on its
+equivalence check alone, since under those bars a pending row leaves
+nothing open (29 checks passed, the frozen and record checks among them,
+with its 18 figures within tolerance of run 24's). Every own, tree and
+power-table check passed on both, and every figure of ECO 1 equals this
+README's (`runs/run25_release.rst`). CI (`.ci/run`, empty `HOME`) passed on
+commit 288ee10 in 24 minutes, on three cores beside the release run.
 
 ## Targets and results
 
@@ -144,7 +153,7 @@ the hold-cell row stays (5,548 cells in run 21).
 ## Status
 
 Release 1.3 is **not signed off**: in runs 23 and 24 the sign-off of ECO 1 ends
-with SIGNOFF OPEN, because its equivalence check leaves the 98 registers of
+with SIGNOFF OPEN, and in its release run 25 with SIGNOFF FAIL, because its equivalence check leaves the 98 registers of
 the four tolerance multipliers undecided against the resynthesis (the
 pending row `tenorite_cpf-eco1:equiv:registers`); every other check of
 ECO 1, its own, tree and power-table checks, and its targets above pass.
@@ -200,7 +209,8 @@ Open or not checked, as listed in `runs/run20_power.rst`,
 - ECO 1's skew over all `clk` pins is 34.4 ps by the tree check against
   the bound of 35, and 36.0 ps by the sign-off's own figure; the new
   registers' leaves are the latest pins.
-- Release 1.3 has had no release run under `--release`.
+- Release 1.3's release run, run 25, ends with SIGNOFF FAIL on ECO 1's
+  equivalence, the same 98 registers; the 1.2 base passes in it.
 
 - The hold-cell count (5,548 against release 1.1's 4,000) is still missed.
 - The flow (up to 13.5 ps) and the timing models (up to 5.0 ps) do not agree
