@@ -36,6 +36,24 @@ define equivalence_recipe
 	cd $(1) && $(EQUIVALENCE_TOOL) --config job.yaml > check.log 2>&1 || { tail -20 check.log; exit 1; }
 	@tail -1 $(1)/check.log
 endef
+# $(1) run folder, $(2) golden netlist, $(3) candidate netlist, $(4) hint folders as NAME:FOLDER, $(5) held inputs,
+# $(6) outputs taken off both netlists. Registers pair by name and are compared one by one (mode strict).
+define netlist_equivalence_recipe
+	rm -rf $(1) && mkdir -p $(1)/in
+	sed $(call drop_ports,$(6)) $(2) > $(1)/in/golden.v
+	sed $(call drop_ports,$(6)) $(3) > $(1)/in/candidate.v
+	$(foreach hint,$(4),cp -r $(lastword $(subst :, ,$(hint))) $(1)/in/hints_$(firstword $(subst :, ,$(hint)));)
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(SYNTH_LIBS))|' -e 's|@CONSTANTS@|$(5)|' \
+	    -e 's|@THREADS@|$(THREADS)|' \
+	    -e "s|@HINTS@|$(subst $(space),$(comma) ,$(foreach hint,$(4),'in/hints_$(firstword $(subst :, ,$(hint)))'))|" \
+	    tools/eqcheck_netlists_job.yaml > $(1)/job.yaml
+	cd $(1) && $(EQUIVALENCE_TOOL) --config job.yaml > check.log 2>&1 || { grep -v 'search is at work' check.log | tail -20; exit 1; }
+	@grep 'Verdict:' $(1)/check.log
+endef
+# The sed arguments that turn the named output ports into wires, in the layout's and the synthesis's netlist forms.
+# (A closing bracket inside foreach ends it, so the sed patterns take theirs from a variable.)
+drop_ports = $(foreach port,$(1),-e '/^    $(port),$$/d' -e 's/, $(port)$(close);$$/$(close);/' -e 's/^ *output \(.*\) $(port);/ wire \1 $(port);/')
+close := )
 empty :=
 space := $(empty) $(empty)
 comma := ,
