@@ -116,6 +116,19 @@ eco1-picture: eco1
 	@grep -E "^PICTURE" $(ECO1_LOGS)/eco_picture.log
 	convert $(ECO1_FLOW)/final/$(TOP)_eco_zoom.png -colors 64 runs/eco1_layout.png
 
+# EQUIVALENCE OF ECO 1 BY OUR OWN CHECK
+# Sign-off's equivalence check leaves the products of the four tolerance multipliers undecided (signoff/pending),
+# since the resynthesis maps them otherwise than the released synthesis whose cells the ECO keeps. Our equivalence
+# tool stands in for that item: the ECO's final netlist against the resynthesis, register by register, with the
+# scan enable and test mode held low and the scan outputs taken off, as sign-off compares them. The stages of both
+# syntheses are its hints, which it checks rather than believes.
+# ECO1_EQUIVALENCE_NETLIST and ECO1_EQUIVALENCE_DIR let a damaged copy of the netlist show that the check fails.
+ECO1_EQUIVALENCE_NETLIST ?= $(ECO1_FLOW)/final/$(TOP).v
+ECO1_EQUIVALENCE_DIR ?= $(realpath build)/eco1/equivalence
+.PHONY: eco1-equivalence
+eco1-equivalence: eco1
+	$(call netlist_equivalence_recipe,$(ECO1_EQUIVALENCE_DIR),$(ECO1_SYNTH),$(ECO1_EQUIVALENCE_NETLIST),resynthesis:$(ECO1)/synth/stages released:$(SYNTH_STAGES),scan_en: 0$(comma) test_mode: 0,scan_out)
+
 # SIGN-OFF OF ECO 1
 # The ECO's configuration and the project's own checks on the ECO's final layout, with the chains as the ECO stage
 # printed them. A part that fails is noted in the failures file and the others still run.
@@ -134,5 +147,6 @@ eco1-signoff: eco1 eco1-source
 	@$(ECO1_MAKE) -s check-floorplan FLOORPLAN_STAGES=final || echo eco1_floorplan_checks >> $(SIGNOFF_FAILURES)
 	@$(ECO1_MAKE) -s tree-checks || echo eco1_tree_checks >> $(SIGNOFF_FAILURES)
 	@$(ECO1_MAKE) -s power-table || echo eco1_power_table >> $(SIGNOFF_FAILURES)
+	@$(MAKE) --no-print-directory -s eco1-equivalence || echo eco1_equivalence >> $(SIGNOFF_FAILURES)
 
 endif
