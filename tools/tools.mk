@@ -24,13 +24,14 @@ endef
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real build folder with
 # its inputs one level below.
 EQUIVALENCE_TOOL = $(PINNED) eqcheck
-# $(1) run folder, $(2) netlist, $(3) synthesis stages, $(4) held inputs, $(5) outputs taken off both designs
+# $(1) run folder, $(2) netlist, $(3) synthesis stages, $(4) held inputs, $(5) outputs taken off both designs,
+# $(6) the RTL files if not the design's
 define equivalence_recipe
 	rm -rf $(1) && mkdir -p $(1)/in
-	sed $(foreach port,$(5),-e '/^    $(port),$$/d' -e 's/^ output \(.*\) $(port);/ wire \1 $(port);/') $(2) > $(1)/in/netlist.v
+	sed $(call drop_ports,$(5)) $(2) > $(1)/in/netlist.v
 	cp -r $(3) $(1)/in/stages
 	gatesyn ref --top $(TOP) -G LANES=$(LANES) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) $(foreach port,$(5),--remove-port $(port)) \
-	    --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1
+	    --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(or $(6),$(RTL_FILES)) > $(1)/ref.log 2>&1
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(SYNTH_LIBS))|' \
 	    -e 's|@CONSTANTS@|$(4)|' tools/eqcheck_job.yaml > $(1)/job.yaml
 	cd $(1) && $(EQUIVALENCE_TOOL) --config job.yaml > check.log 2>&1 || { tail -20 check.log; exit 1; }
