@@ -119,14 +119,20 @@ eco1-picture: eco1
 # EQUIVALENCE OF ECO 1 BY OUR OWN CHECK
 # Sign-off's equivalence check leaves the products of the four tolerance multipliers undecided (signoff/pending),
 # since the resynthesis maps them otherwise than the released synthesis whose cells the ECO keeps. Our equivalence
-# tool stands in for that item: the ECO's final netlist against the resynthesis, register by register, with the
-# scan enable and test mode held low and the scan outputs taken off, as sign-off compares them. The stages of both
-# syntheses are its hints, which it checks rather than believes.
+# tool stands in for that item in two steps: the resynthesis against the patched RTL, then the ECO's final netlist
+# against the resynthesis, register by register, with the scan enable and test mode held low and the scan outputs
+# taken off, as sign-off compares them. The stages of both syntheses are its hints, which it checks rather than
+# believes.
+# The first step proves the resynthesis equal to the patched RTL, as make equivalence does for the released netlist.
+.PHONY: eco1-synth-equivalence
+eco1-synth-equivalence: $(ECO1_SYNTH)
+	$(call equivalence_recipe,$(realpath build)/eco1/synth_equivalence,$(ECO1_SYNTH),$(ECO1)/synth/stages,scan_en: 0,scan_out,$(ECO1_RTL))
+
 # ECO1_EQUIVALENCE_NETLIST and ECO1_EQUIVALENCE_DIR let a damaged copy of the netlist show that the check fails.
 ECO1_EQUIVALENCE_NETLIST ?= $(ECO1_FLOW)/final/$(TOP).v
 ECO1_EQUIVALENCE_DIR ?= $(realpath build)/eco1/equivalence
 .PHONY: eco1-equivalence
-eco1-equivalence: eco1
+eco1-equivalence: eco1 eco1-synth-equivalence
 	$(call netlist_equivalence_recipe,$(ECO1_EQUIVALENCE_DIR),$(ECO1_SYNTH),$(ECO1_EQUIVALENCE_NETLIST),resynthesis:$(ECO1)/synth/stages released:$(SYNTH_STAGES),scan_en: 0$(comma) test_mode: 0,scan_out)
 
 # SIGN-OFF OF ECO 1
