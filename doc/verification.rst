@@ -141,6 +141,27 @@ We have no script for the clock skew at the registers on port paths. The
 sign-off command's ``clocks`` check judges it at every corner, against 5% of
 the period or 30 ps of the mean arrival on ASAP7.
 
+ECO 1 equivalence
+-----------------
+
+The sign-off's equivalence item leaves ECO 1's 98 product registers of the
+four tolerance multipliers undecided, because the resynthesis of the
+patched copy builds those multipliers with other cells than the released
+synthesis whose cells the ECO keeps. ``make eco1-equivalence`` stands in for
+that item with our equivalence tool, in two steps: the resynthesis against
+the patched RTL (as ``make equivalence`` proves the released netlist), and
+the ECO's final netlist against the resynthesis with registers paired by
+name and compared one by one, with ``scan_en`` and ``test_mode`` held at 0
+and the scan outputs taken off both, as the sign-off compares them. The
+stages of both syntheses are its hints, which it checks rather than
+believes. ``make signoff`` runs it after ECO 1's other own checks.
+
+On release run 25's build both steps passed (run 26: 50 s and 28 minutes).
+A copy of the final netlist with one NAND2 in a product's cone made a NOR2
+failed the second step in 16 s, naming that cell. Glitches on clocks and
+resets are not looked for, and capture and shift are
+left to the scan checks and the timing of their modes.
+
 Mutants
 -------
 

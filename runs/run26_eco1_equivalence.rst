@@ -15,18 +15,16 @@ What was run
 ``CPUS=0-7 THREADS=8`` (the first step on cores 8 to 12), and ``make
 equivalence`` for the 1.2 base, whose recipe changed in the same commits:
 
-::
+========================================================  ==========  =======
+Step                                                      Verdict     Time
+========================================================  ==========  =======
+Resynthesis against the patched RTL                       equivalent  50 s
+ECO 1's final netlist against the resynthesis             equivalent  1,703 s
+Release 1.2's placed netlist against its RTL              equivalent  57 s
+========================================================  ==========  =======
 
-    eco1-synth-equivalence  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode
-                            replace, with registers free (not paired one to one), assuming inputs held at
-                            constants: scan_en=0; the golden powers up in whatever state serves;
-                            control_rule: off (glitches on clocks and resets are not looked for); boxes,
-                            compared at their pins alone: 7                                       50 s
-    eco1-equivalence        Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode
-                            strict, register by register, assuming inputs held at constants: scan_en=0,
-                            test_mode=0; control_rule: off (glitches on clocks and resets are not looked
-                            for); boxes, compared at their pins alone: 7                       1,703 s
-    equivalence (1.2)       Verdict: EQUIVALENT (exit 0) ... mode replace ...                         57 s
+The tool's own verdict lines stand in ``tools/README.rst``. Each proof
+ended with a certificate that the tool's own checker accepted.
 
 The first step proves the resynthesis, which is ECO 1's ``files.synth``,
 equal to the patched RTL. The second proves ECO 1's final netlist equal to
@@ -38,27 +36,27 @@ compares them. It compared 33,920 points over 16,356 paired storage elements
 outputs and 970 macro pins, in
 1,703 s (28 minutes) on eight threads and 7.2 GB of memory. An earlier run of the same job
 by hand, on five threads, took 43 minutes. Both syntheses' stages were
-given as hints; the tool took the ladder of one folder and said of the
+given as hints; the tool followed the steps of one folder and said of the
 other that it took none from it (of the resynthesis's here, of the
-released one in the run by hand), and proved the netlists equal either way. Hints are checked, not believed, and
-the certificate was accepted by the tool's Lean checker.
+released one in the run by hand), and proved the netlists equal either way. Hints are checked, not believed.
 
 A damaged copy of the final netlist, in which one NAND2 in the cone of
 ``g_lane[0].u_lane.u_tangency.tol_high_6[20]`` was made a NOR2, failed the
-second step in 16 seconds: "NOT-EQUIVALENT (exit 1)", with eleven product
-bits named and that cell named as the suspect (``make eco1-equivalence
+second step in 16 seconds as not equivalent, with eleven product bits
+named and that cell named as the suspect (``make eco1-equivalence
 ECO1_EQUIVALENCE_NETLIST=... ECO1_EQUIVALENCE_DIR=...``).
 
 Why the sign-off's check leaves them undecided
 ----------------------------------------------
 
 - The sign-off's equivalence check ended on ECO 1 after 2,508 s in run 25.
-  Its last step runs ABC's ``&fraig -x -C 50000`` and ``&sat -a -z -C
-  50000`` on the points that are left, a problem of 21,088 AND nodes. In
+  Its last step runs ABC's SAT sweep and SAT solver, with a limit of
+  50,000 conflicts each, on the points that are left, a problem of 21,088 AND nodes. In
   run 25 that step's log stayed empty and its points file was written 30
   minutes after it started, which we read as its time limit. The same
   command line, run by hand on the same file on one core with no limit,
-  had not ended after 100 minutes; a second copy with the sweep's progress
+  had not ended after 100 minutes, and we stopped it after 128 minutes
+  without an answer; a second copy with the sweep's progress
   printed found candidate pairs for 1.83% of the nodes and finished no
   sweep in 79 minutes. A higher ``patience`` would therefore not have
   decided them within a run.
@@ -97,8 +95,8 @@ What this does not show
 - Both steps hold ``scan_en`` at 0 and the second also ``test_mode``, as the
   sign-off's check does; capture and shift are left to the timing of their
   modes and to the scan checks.
-- ``control_rule: off``: glitches on clocks and resets are not looked for,
-  which the sign-off's crossing and clock checks cover.
+- Glitches on clocks and resets are not looked for; the sign-off's
+  crossing and clock checks cover them.
 - The earlier trials' report of a difference at ``cand_data[30]`` on ECO 1's
   netlist against the patched RTL (``tools/README.rst``) came with
   ``test_mode`` free and a witness that the tool marked incomplete. These

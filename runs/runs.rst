@@ -160,3 +160,6 @@ record of the final ECO on a fresh clone's build (``run24_eco1_signoff``).
 Run 25 is the release run of 1.3 under ``--release`` alone: SIGNOFF PASS for
 the 1.2 base and SIGNOFF FAIL for ECO 1 on its pending equivalence item,
 with every figure as recorded (``run25_release``).
+Run 26 is our own equivalence check of ECO 1 on run 25's build, which
+proves what the sign-off's equivalence item leaves undecided, so that row
+became a ``tool:`` row (``run26_eco1_equivalence``).

@@ -47,12 +47,17 @@ registers' clock leaves (`runs/run23_eco1.rst`).
 | Clock skew over all `clk` pins, macros included | 30.8 ps | at most 35 ps | 34.4 ps by the tree check, met; the sign-off's own figure reads 36.0 ps |
 | Workload power at TT | 21.80 mW | at most 22.0 mW | 21.81 mW, met |
 | Ports, pins and the timing models' arcs at the ports | as 1.2 | unchanged pins; models regenerated, port slack by group against 1.2 | pins unchanged (frozen check); models regenerated and read back; the outputs that the core reset reaches have 7.8 to 11.8 ps less setup slack at SS by the sign-off, release run 25 (`doc/integration.rst`) |
-| Everything else that 1.2 passes | pass | pass | pass but equivalence: DRC, LVS, drop (0.78%), SLVT share 3.9%, coverage 100%/99.7%, mutants 30/30 and 20/20, `bench_event_cycles` 239, rtl check, own, tree and power-table checks; equivalence leaves 98 registers undecided (pending) |
+| Everything else that 1.2 passes | pass | pass | pass but equivalence: DRC, LVS, drop (0.78%), SLVT share 3.9%, coverage 100%/99.7%, mutants 30/30 and 20/20, `bench_event_cycles` 239, rtl check, own, tree and power-table checks; the sign-off's equivalence leaves 98 registers undecided (pending row, `tool:`), and our own equivalence check proves them (run 26) |
 
-ECO 1 passes every target above but the equivalence check, which leaves
-the 98 registers of the four tolerance multipliers undecided, so its
+ECO 1 passes every target above but the sign-off's equivalence check, which
+leaves the 98 registers of the four tolerance multipliers undecided, so its
 sign-off ends with SIGNOFF OPEN and release 1.3 is not signed off (see
-Status). The 1.2 base gave SIGNOFF PASS again in run 23, with every
+Status). Our own equivalence check proves what that item claims: `make
+eco1-equivalence` proves the resynthesis equal to the patched RTL and ECO
+1's final netlist equal to the resynthesis register by register, with the
+scan enable and test mode held low as the sign-off compares them (run 26,
+`runs/run26_eco1_equivalence.rst`). The pending row therefore starts with
+`tool:` since commit 5ba24e4, and `make signoff` runs the own check. The 1.2 base gave SIGNOFF PASS again in run 23, with every
 figure as recorded in run 21. `runs/eco1_layout.png` shows where the new
 cells went, along the south edge with the register block and the candidate
 buffer.
@@ -157,6 +162,11 @@ with SIGNOFF OPEN, and in its release run 25 with SIGNOFF FAIL, because its equi
 the four tolerance multipliers undecided against the resynthesis (the
 pending row `tenorite_cpf-eco1:equiv:registers`); every other check of
 ECO 1, its own, tree and power-table checks, and its targets above pass.
+The row starts with `tool:`: the sign-off's solver had not decided those
+registers after 100 minutes by hand, the synthesis redraws the multipliers
+on any change of the logic, and our own equivalence check, which stands in
+for the item, proves the ECO's final netlist equal to the resynthesis and
+the resynthesis equal to the patched RTL (run 26).
 The 1.2 base, on which it is an ECO, is signed off, as below, and run 23
 gave it SIGNOFF PASS again.
 
@@ -198,14 +208,16 @@ power from 81.2 to 24.0 mW (`runs/run13_closure.rst`).
 Open or not checked, as listed in `runs/run20_power.rst`,
 `runs/run23_eco1.rst` and the integration notes:
 
-- ECO 1's equivalence against its resynthesis is undecided on the four
-  tolerance multipliers, which the resynthesis builds anew. The rtl check
-  on the same netlist passes, the gate-level bench passes, and the cone
-  script finds no input of the final netlist that differs from the
-  resynthesis. Our own equivalence tool proves the 1.2 netlist and the
-  resynthesis equal to their RTL but reports a difference at
-  `cand_data[30]` on ECO 1's netlist, on a witness that it marks incomplete;
-  this is not resolved.
+- ECO 1's equivalence against its resynthesis is undecided in the
+  sign-off on the four tolerance multipliers, which the resynthesis builds
+  anew (pending, `tool:`). Our own equivalence check proves the ECO's final
+  netlist equal to the resynthesis register by register and the
+  resynthesis equal to the patched RTL, with `scan_en` and `test_mode` held
+  low (`make eco1-equivalence`, run 26); it was seen to fail on a copy of
+  the netlist with one gate changed. An earlier trial of the same tool, on
+  ECO 1's netlist against the patched RTL with `test_mode` free, reported a
+  difference at `cand_data[30]` on a witness that it marked incomplete;
+  the new proofs hold `test_mode` low and do not explain that report.
 - ECO 1's skew over all `clk` pins is 34.4 ps by the tree check against
   the bound of 35, and 36.0 ps by the sign-off's own figure; the new
   registers' leaves are the latest pins.
@@ -322,8 +334,9 @@ block off.
 | `make tree-checks` | clock latency by branch and skew over every `clk` pin at SS and FF (at most 35 ps at SS), hold cells by the pin class they end on |
 | `make power-table` | workload power at TT by unit and by cell class from the sign-off's instance table and the final netlist; fails above 2% unattributed (`POWER_TABLE_BEFORE="TABLE NETLIST"` compares two runs) |
 | `make port-timing` | worst slack by port group, mode and corner in the flow, the timing models, the hand-off constraints and a sign-off run (`PORT_SIGNOFF`), side by side; fails beyond `PORT_TOLERANCE` (1 ps) |
+| `make eco1-equivalence` | ECO 1: proves the resynthesis equal to the patched RTL (`make eco1-synth-equivalence`, about a minute), then the ECO's final netlist equal to the resynthesis register by register (28 minutes on eight threads, 7.2 GB), standing in for the sign-off's undecided equivalence item |
 | `make eco1-source`, `eco1-synth`, `eco1-layout` | ECO 1: applies both patches to a copy under `build/eco1/source`, resynthesises the copy, and runs the ECO stage on the 1.2 layout after its ECO stage (`make eco1-removed` prints the start cells that it removed, `make eco1-picture` draws the new cells) |
-| `make signoff` | rebuilds every stage and view from the committed files, compares the feed points with the `[power]` table, runs the sign-off command, the own checks on the final netlist and DEF, the floorplan checks, the tree checks and the power table, for the 1.2 base and then for ECO 1; prints each verdict and exits non-zero on any failure (`SIGNOFF_ARGS` passes options to the command) |
+| `make signoff` | rebuilds every stage and view from the committed files, compares the feed points with the `[power]` table, runs the sign-off command, the own checks on the final netlist and DEF, the floorplan checks, the tree checks and the power table, for the 1.2 base and then for ECO 1, and ECO 1's own equivalence check; prints each verdict and exits non-zero on any failure (`SIGNOFF_ARGS` passes options to the command) |
 
 `build/` holds every result and is not committed. `.ci/run` installs what it
 needs and runs the landing checks (`make test`, placement, the flow and
