@@ -101,5 +101,5 @@ What this does not show
   netlist against the patched RTL (``tools/README.rst``) came with
   ``test_mode`` free and a witness that the tool marked incomplete. These
   proofs hold ``test_mode`` at 0, so they do not explain it.
-- No ``make signoff`` from a fresh clone has run these targets yet; run 26
-  ran them on run 25's build.
+- Run 26 ran these targets on run 25's build. Run 27, ``make signoff`` from
+  a fresh clone, then ran them in full (``run27_make_signoff``).

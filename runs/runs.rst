@@ -162,4 +162,7 @@ the 1.2 base and SIGNOFF FAIL for ECO 1 on its pending equivalence item,
 with every figure as recorded (``run25_release``).
 Run 26 is our own equivalence check of ECO 1 on run 25's build, which
 proves what the sign-off's equivalence item leaves undecided, so that row
-became a ``tool:`` row (``run26_eco1_equivalence``).
+became a ``tool:`` row (``run26_eco1_equivalence``). Run 27 is ``make
+signoff`` from a fresh clone with that check in it: SIGNOFF PASS for the
+1.2 base, SIGNOFF OPEN for ECO 1 on the ``tool:`` row alone, the own
+equivalence check passing and the record unchanged (``run27_make_signoff``).

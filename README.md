@@ -57,7 +57,14 @@ eco1-equivalence` proves the resynthesis equal to the patched RTL and ECO
 1's final netlist equal to the resynthesis register by register, with the
 scan enable and test mode held low as the sign-off compares them (run 26,
 `runs/run26_eco1_equivalence.rst`). The pending row therefore starts with
-`tool:` since commit 5ba24e4, and `make signoff` runs the own check. The 1.2 base gave SIGNOFF PASS again in run 23, with every
+`tool:` since commit 5ba24e4, and `make signoff` runs the own check. Run 27,
+`make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit 5ba24e4,
+gave SIGNOFF PASS for the 1.2 base and SIGNOFF OPEN for ECO 1 on that row
+alone, passed the own equivalence check and every own, tree and power-table
+check on both, and wrote a record equal to the committed one
+(`runs/run27_make_signoff.rst`); it was not a release run. CI (`.ci/run`,
+empty `HOME`) passed on commit ec5b846 in 28 min 20 s on three cores, beside
+a proof and a solver probe on other cores, above the 20-minute aim. The 1.2 base gave SIGNOFF PASS again in run 23, with every
 figure as recorded in run 21. `runs/eco1_layout.png` shows where the new
 cells went, along the south edge with the register block and the candidate
 buffer.
