@@ -354,4 +354,5 @@ a4de653, which added ECO 1's patched bench. Set `CPUS` and
 `THREADS` to pin a run's cores (default `0-3` and 4). A complete
 `make signoff` took 50 minutes on twelve cores in run 21 (about 16 for the
 flow and views, 26 for the sign-off command, the rest for the own checks)
-and 58 minutes in run 18.
+and 58 minutes in run 18; with ECO 1 and its own equivalence check it took
+168 minutes in run 27.
