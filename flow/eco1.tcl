@@ -167,15 +167,16 @@ foreach name $eco_new_registers {
     lappend scan_registers [list $x $inst $neighbour]
 }
 
-# CLOCK OF THE NEW REGISTERS
+# CLOCK OF THE NEW REGISTERS, PART 1
 # The patch hangs each new register on the clock leaf of a neighbour under the same clock gate, which would double some
-# leaves' loads and their slew. The new registers take leaf buffers of their own instead, copies of their neighbours'
-# leaf buffer on the same net. A copy drives at most five registers that lie within 8 um of each other in x, from their
-# mean place, since one copy for all 16, spread over 50 um, clocked them 20 ps after every other register.
-set clock_groups [dict create]
+# leaves' loads and their slew. Until the new cells have their legal places, each new register keeps only the net that
+# feeds its neighbour's leaf buffer, and its clock pin stays open, so the start's leaves keep their pins; the part 2
+# below gives it a leaf from its place.
+set clock_sources [dict create]
 foreach entry $scan_registers {
     lassign $entry x inst
-    set leaf [[$inst findITerm CLK] getNet]
+    set clock_pin [$inst findITerm CLK]
+    set leaf [$clock_pin getNet]
     set driver {}
     foreach term [$leaf getITerms] {
         if {[$term isOutputSignal]} {
@@ -183,46 +184,8 @@ foreach entry $scan_registers {
         }
     }
     if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} continue
-    dict lappend clock_groups [[[$driver findITerm A] getNet] getName] [list $x $inst $driver]
-}
-set clock_buffers {}
-set group_span [expr {8 * $micron}]
-dict for {source entries} $clock_groups {
-    set groups {}
-    set group {}
-    foreach entry [lsort -integer -index 0 $entries] {
-        if {[llength $group] == 5 || ([llength $group] > 0 && [lindex $entry 0] - [lindex $group 0 0] > $group_span)} {
-            lappend groups $group
-            set group {}
-        }
-        lappend group $entry
-    }
-    lappend groups $group
-    foreach members $groups {
-        set serial [llength $clock_buffers]
-        set driver [lindex $members 0 2]
-        set buffer [odb::dbInst_create $block [$driver getMaster] eco1_clock_leaf$serial]
-        set net [odb::dbNet_create $block eco1_clock_leaf_net$serial]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect [$block findNet $source]
-        [$buffer findITerm Y] connect $net
-        set xs {}
-        set ys {}
-        foreach member $members {
-            set inst [lindex $member 1]
-            set clock_pin [$inst findITerm CLK]
-            $clock_pin disconnect
-            $clock_pin connect $net
-            lassign [center $inst] x y
-            lappend xs $x
-            lappend ys $y
-        }
-        $buffer setLocation [expr {round([::tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-            [expr {round([::tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-        $buffer setPlacementStatus PLACED
-        lappend clock_buffers $buffer
-        puts "ECO clock: [llength $members] new registers on [$buffer getName], a copy of [$driver getName] on $source"
-    }
+    dict lappend clock_sources [[[$driver findITerm A] getNet] getName] $inst
+    $clock_pin disconnect
 }
 
 # Chain link: the start flop nearest to the new registers whose QN drives the next flop's SI directly.
@@ -410,6 +373,115 @@ foreach net [$block getNets] {
     }
 }
 repair_design
+finish_layout_edits $results/eco_drc.rpt $rules
+
+# CLOCK OF THE NEW REGISTERS, PART 2
+# From their legal places, the new registers form groups of at most eight within 8 um in x and in y. A group joins
+# the start's leaf of the same source that has a pin within 10 um of the group's mean place, if that leaf then drives
+# at most 12 registers; otherwise the group gets a leaf buffer of its own, a copy of the source's nearest leaf buffer,
+# at its mean place. Each new buffer loads the source net, whose every leaf it makes later: in the layout of run 24,
+# five new buffers grouped by x alone took that net from 24 to 33 fF, the start's registers under the counters' clock
+# gate up to 12 ps later at SS and the new registers 4 ps later still, which set the block's clock skew.
+begin_layout_edits
+set clock_buffers {}
+set group_span [expr {8 * $micron}]
+set join_reach [expr {10 * $micron}]
+proc group_box {members} {
+    set xs [lmap inst $members {lindex [center $inst] 0}]
+    set ys [lmap inst $members {lindex [center $inst] 1}]
+    list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+}
+proc mean_place {members} {
+    set xs [lmap inst $members {lindex [center $inst] 0}]
+    set ys [lmap inst $members {lindex [center $inst] 1}]
+    list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+}
+dict for {source insts} $clock_sources {
+    set source_net [$block findNet $source]
+    # The start's leaves on this source: each leaf net with its buffer and the places of its pins.
+    set leaves [dict create]
+    foreach term [$source_net getITerms] {
+        set buffer [$term getInst]
+        if {![$term isInputSignal] || ![string match BUF* [[$buffer getMaster] getName]]} continue
+        set leaf_net [[$buffer findITerm Y] getNet]
+        if {$leaf_net eq "NULL"} continue
+        dict set leaves [$leaf_net getName] [list $buffer [lmap leaf_term [$leaf_net getITerms] {center [$leaf_term getInst]}]]
+    }
+    # Groups by complete linkage: the pair whose joint box is smallest joins first.
+    set groups [lmap inst $insts {list $inst}]
+    while {1} {
+        set best {}
+        set best_size 1e18
+        for {set i 0} {$i < [llength $groups]} {incr i} {
+            for {set j [expr {$i + 1}]} {$j < [llength $groups]} {incr j} {
+                set members [concat [lindex $groups $i] [lindex $groups $j]]
+                if {[llength $members] > 8} continue
+                lassign [group_box $members] x0 y0 x1 y1
+                if {$x1 - $x0 > $group_span || $y1 - $y0 > $group_span} continue
+                if {$x1 - $x0 + $y1 - $y0 < $best_size} {
+                    set best [list $i $j]
+                    set best_size [expr {$x1 - $x0 + $y1 - $y0}]
+                }
+            }
+        }
+        if {$best eq {}} break
+        lassign $best i j
+        set joined [concat [lindex $groups $i] [lindex $groups $j]]
+        set groups [lreplace [lreplace $groups $j $j] $i $i]
+        lappend groups $joined
+    }
+    foreach members $groups {
+        lassign [mean_place $members] x y
+        set target {}
+        set target_distance 1e18
+        set nearest_buffer {}
+        set buffer_distance 1e18
+        dict for {leaf_name leaf} $leaves {
+            lassign $leaf buffer pins
+            lassign [center $buffer] bx by
+            if {abs($bx - $x) + abs($by - $y) < $buffer_distance} {
+                set nearest_buffer $buffer
+                set buffer_distance [expr {abs($bx - $x) + abs($by - $y)}]
+            }
+            if {[llength $pins] - 1 + [llength $members] > 12} continue
+            foreach pin $pins {
+                set distance [expr {abs([lindex $pin 0] - $x) + abs([lindex $pin 1] - $y)}]
+                if {$distance <= $join_reach && $distance < $target_distance} {
+                    set target $leaf_name
+                    set target_distance $distance
+                }
+            }
+        }
+        set names [join [lmap inst $members {$inst getName}] { }]
+        if {$target ne {}} {
+            set net [$block findNet $target]
+            $net setDoNotTouch 0
+            foreach inst $members {
+                [$inst findITerm CLK] connect $net
+            }
+            lassign [dict get $leaves $target] buffer pins
+            dict set leaves $target [list $buffer [concat $pins [lmap inst $members {center $inst}]]]
+            puts [format "ECO clock: %d new registers join the start's leaf %s on %s, %.1f um from it: %s" \
+                [llength $members] $target $source [expr {$target_distance / $micron}] $names]
+            continue
+        }
+        set serial [llength $clock_buffers]
+        $source_net setDoNotTouch 0
+        set buffer [odb::dbInst_create $block [$nearest_buffer getMaster] eco1_clock_leaf$serial]
+        set net [odb::dbNet_create $block eco1_clock_leaf_net$serial]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $source_net
+        [$buffer findITerm Y] connect $net
+        foreach inst $members {
+            [$inst findITerm CLK] connect $net
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend clock_buffers $buffer
+        puts "ECO clock: [llength $members] new registers on [$buffer getName], a copy of [$nearest_buffer getName] on $source: $names"
+    }
+}
 finish_layout_edits $results/eco_drc.rpt $rules
 
 proc new_cells {} {

@@ -125,7 +125,7 @@ except = [
     "u_registers.event_number*",
     "eco1_clock_leaf*",
 ]
-reason = "gates whose outputs drive nothing once the patch's cones drive their loads, each listed by the ECO stage with its output net; the 16 trailer event-number registers of the patch join the EVENTS clock gate's tree on a leaf buffer of their own"
+reason = "gates whose outputs drive nothing once the patch's cones drive their loads, each listed by the ECO stage with its output net; the 16 trailer event-number registers of the patch join the EVENTS clock gate's tree, on two of its leaves or on two leaf buffers of their own"
 
 # TARGETS OF ECO 1
 [[goal]]
@@ -139,6 +139,12 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 1000
+
+# Clock skew over all clk pins, at most 35 ps: the sign-off's figure leaves out the macros' pins, which our tree check
+# (make tree-checks) adds.
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.035
 
 [[goal]]
 figure = "setup_slack_ns"
