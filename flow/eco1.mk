@@ -54,9 +54,11 @@ ifeq ($(FLOW_BUILD),build/flow)
 
 # CHANGED CONES
 # The cones that the patch changes, taken from the resynthesised netlist and joined to the released layout's nets
-# wherever they already carry the same function. The resynthesised netlist has no scan chains, so the scan outputs
-# keep the layout's cones. The change is expected in the register block and, through the trailer's event number, in
-# the candidate buffer; other changed inputs are listed apart.
+# wherever they already carry the same function, with the scan enable held low and the test mode free: with the test
+# mode held low as well, the core reset synchronizer's output and the reset that the test mode takes from the pin look
+# alike, and the patch took the first, which kept the new logic from the tester's reset (run 28). The resynthesised
+# netlist has no scan chains, so the scan outputs keep the layout's cones. The change is expected in the register
+# block and, through the trailer's event number, in the candidate buffer; other changed inputs are listed apart.
 ECO1_FLOW := $(ECO1)/flow
 ECO1_RESULTS := $(ECO1_FLOW)/layout
 ECO1_LOGS := $(ECO1_FLOW)/logs
@@ -65,14 +67,16 @@ ECO1_START := $(LAYOUT_RESULTS)/eco.odb
 ECO1_SCRIPTS := $(LAYOUT_HOOKS) flow/setup.tcl flow/timing.tcl flow/report.tcl flow/eco1.tcl flow/fill.tcl \
     flow/port_slack.tcl flow/port_groups.txt
 
+# The options are part of the stamp, so that a change of them takes the cones again.
+ECO1_CONES_OPTIONS := --hold scan_en=0 --keep 'scan_out*' --expect 'u_registers.*' --expect 'u_buffer.*' --prefix eco1_
+
 $(ECO1)/stamps/patch: $(ECO1_SYNTH) $(FINAL)/$(TOP).v FORCE
-	$(call stamp,$(SYNTH_LIBS),$(ECO1_SYNTH) $(FINAL)/$(TOP).v flow/eco_cones.py)
+	$(call stamp,$(SYNTH_LIBS) $(subst ',,$(ECO1_CONES_OPTIONS)),$(ECO1_SYNTH) $(FINAL)/$(TOP).v flow/eco_cones.py)
 
 $(ECO1_PATCH): $(ECO1)/stamps/patch
 	@mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS)
 	$(PINNED) python3 flow/eco_cones.py --old $(FINAL)/$(TOP).v --new $(ECO1_SYNTH) --liberty $(SYNTH_LIBS) \
-	    --hold scan_en=0 --hold test_mode=0 --keep 'scan_out*' --expect 'u_registers.*' --expect 'u_buffer.*' \
-	    --prefix eco1_ --tcl $@ --report $(ECO1_RESULTS)/patch.txt \
+	    $(ECO1_CONES_OPTIONS) --tcl $@ --report $(ECO1_RESULTS)/patch.txt \
 	    > $(ECO1_LOGS)/patch.log 2>&1 || { tail -20 $(ECO1_LOGS)/patch.log; rm -f $@; exit 1; }
 	@tail -n 1 $(ECO1_LOGS)/patch.log
 
@@ -120,9 +124,9 @@ eco1-picture: eco1
 # Sign-off's equivalence check leaves the products of the four tolerance multipliers undecided (signoff/pending),
 # since the resynthesis maps them otherwise than the released synthesis whose cells the ECO keeps. Our equivalence
 # tool stands in for that item in two steps: the resynthesis against the patched RTL, then the ECO's final netlist
-# against the resynthesis, register by register, with the scan enable and test mode held low and the scan outputs
-# taken off, as sign-off compares them. The stages of both syntheses are its hints, which it checks rather than
-# believes.
+# against the resynthesis, register by register, with the scan enable held low and the scan outputs taken off. The
+# test mode stays free, as in make equivalence for the released netlist, where the sign-off holds it low too. The
+# stages of both syntheses are its hints, which it checks rather than believes.
 # The first step proves the resynthesis equal to the patched RTL, as make equivalence does for the released netlist.
 .PHONY: eco1-synth-equivalence
 eco1-synth-equivalence: $(ECO1_SYNTH)
@@ -133,7 +137,7 @@ ECO1_EQUIVALENCE_NETLIST ?= $(ECO1_FLOW)/final/$(TOP).v
 ECO1_EQUIVALENCE_DIR ?= $(realpath build)/eco1/equivalence
 .PHONY: eco1-equivalence
 eco1-equivalence: eco1 eco1-synth-equivalence
-	$(call netlist_equivalence_recipe,$(ECO1_EQUIVALENCE_DIR),$(ECO1_SYNTH),$(ECO1_EQUIVALENCE_NETLIST),resynthesis:$(ECO1)/synth/stages released:$(SYNTH_STAGES),scan_en: 0$(comma) test_mode: 0,scan_out)
+	$(call netlist_equivalence_recipe,$(ECO1_EQUIVALENCE_DIR),$(ECO1_SYNTH),$(ECO1_EQUIVALENCE_NETLIST),resynthesis:$(ECO1)/synth/stages released:$(SYNTH_STAGES),scan_en: 0,scan_out)
 
 # SIGN-OFF OF ECO 1
 # The ECO's configuration and the project's own checks on the ECO's final layout, with the chains as the ECO stage

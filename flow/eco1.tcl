@@ -61,6 +61,14 @@ proc hold_ends {margin} {
 set hold_margin 13
 set start_hold [hold_ends $hold_margin]
 
+# Setup slack of each endpoint under the VT swap's margin at SS, at the start.
+set setup_margin 25
+set start_setup [dict create]
+foreach end [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin -group_path_count 100000 \
+    -endpoint_path_count 1] {
+    dict set start_setup [get_full_name [get_property $end endpoint]] [get_property $end slack]
+}
+
 # PATCH
 # The changed cones, copied from the resynthesised netlist by flow/eco_cones.py.
 begin_layout_edits
@@ -522,13 +530,14 @@ foreach net $kept_nets {
 
 # A clear's gate lies in series with a counter's carry chain, which was among the longest paths of the start. The
 # LVT cells of the worst path under the margin take their SLVT twins, which have the same outline and pins, so no cell
-# or wire moves. Only paths through new cells are taken; the start met the margin.
+# or wire moves. Paths through new cells are taken, and start paths that the edit took under the margin by the new
+# loads on their nets: in run 28 the patch's loads on the core reset's buffer tree took an output from 63 to 19 ps
+# in this stage's timer. A start path that was under the margin at the start, and is no worse, is left.
 foreach inst [$block getInsts] {
     if {[dict exists $start_places [$inst getName]]} {
         $inst setDoNotTouch 0
     }
 }
-set setup_margin 25
 set swapped 0
 for {set round 0} {$round < 100} {incr round} {
     set ends [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin -group_path_count 1 \
@@ -539,8 +548,16 @@ for {set round 0} {$round < 100} {incr round} {
     set through_new 0
     foreach point [get_property $end points] {
         set cell [get_cells -quiet -of_objects [get_property $point pin]]
-        if {$cell eq ""} continue
+        # A port of the block gives no cell, or the top cell with an empty name.
+        if {$cell eq "" || [get_full_name $cell] eq ""} continue
         set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL"} {
+            # The timer's name of a cell can differ from the database's by its escapes.
+            set inst [sta::sta_to_db_inst $cell]
+        }
+        if {$inst eq "NULL"} {
+            error "ECO setup: no database cell for [get_full_name $cell]"
+        }
         if {$inst ni $insts} {
             lappend insts $inst
         }
@@ -549,8 +566,10 @@ for {set round 0} {$round < 100} {incr round} {
         }
     }
     set endpoint [get_full_name [get_property $end endpoint]]
-    if {!$through_new} {
-        puts [format "ECO setup: %s at %.1f ps passes no new cell and is left" $endpoint [get_property $end slack]]
+    set slack [get_property $end slack]
+    if {!$through_new && [dict exists $start_setup $endpoint] && $slack >= [dict get $start_setup $endpoint] - 0.5} {
+        puts [format "ECO setup: %s at %.1f ps passes no new cell and was there at the start, so it is left" \
+            $endpoint $slack]
         break
     }
     set batch 0

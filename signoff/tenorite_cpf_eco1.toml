@@ -85,9 +85,14 @@ except = [
     "_125160_",
     "_125167_",
     "_125169_",
+    "_148277_",
+    "_156272_",
+    "_139882_",
+    "_156283_",
     "_125128_",
     "_138689_",
     "_160121_",
+    "_160128_",
     "_142792_",
     "_147923_",
     "_147925_",
