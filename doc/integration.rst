@@ -13,7 +13,9 @@ Release 1.3
 -----------
 
 Release 1.3 is ECO 1 on the 1.2 layout. For integration it changes the
-register map and nothing at the pins:
+register map and nothing at the pins. What follows holds for release 1.3
+(commit 288ee10) and for the revision of ECO 1 on ``main`` after it (run
+28), which is not yet released; where the two differ, both are given.
 
 - The four statistics counters (0x0005 to 0x0008) are cleared by a write of
   any data, mode RWC in ``doc/interface.rst``. Software written for 1.2 that
@@ -21,40 +23,50 @@ register map and nothing at the pins:
   counters. The trailer's event number still counts from the core reset.
 - Ports, pins, pin order and outline are those of 1.2, and so are the
   placement and the clock tree but for the cells that the ECO names: the
-  sign-off's frozen check of runs 23 to 25 compared them with the 1.2 layout. The
+  sign-off's frozen check of runs 23 to 25 and 28 compared them with the
+  1.2 layout. The revision hangs two of its new registers on a 1.2 clock
+  leaf and the others on three new leaf buffers, where the release added
+  five. The
   ECO adds no strap to the power grid.
+- In test mode, the new logic of release 1.3 takes the core reset from the
+  reset synchronizer, not from ``rst_n`` as the RTL does; the revision
+  takes it from ``rst_n``. The functional mode is the same in both.
 - The constraints are 1.2's files, unchanged. The hand-off views of 1.3
   (``make handoff`` writes both releases, 1.3's under
   ``build/eco1/flow/final``) are regenerated from the ECO's layout and read
   back as before.
-- Setup slack at the ports moved by more than 1 ps only at the outputs
-  that the core reset's nets reach, which the patch loads; ``scan_in``
-  gained 2.3 ps of hold slack at SS. The table gives the sign-off's worst slack in ps by
-  port group in ``func`` at SS, for 1.2 and 1.3 from the same build, the
-  release run 25 (``make port-timing`` on each configuration), with the same
-  port delays. At FF no group moved by more than 6.0 ps of setup
-  (``cand_out``) or 0.4 ps of hold. The hand-off constraints agree with
-  the sign-off within 0.1 ps on both releases; the flow and the timing
-  models do not within 1 ps (Clocks and port timing, below).
+- Setup slack at the ports moved by more than 2 ps only at the outputs
+  that the core reset's nets reach, which the patch loads. The table gives
+  the sign-off's worst slack in ps by port group in ``func`` at SS, for 1.2
+  from release run 25's build, for release 1.3 from release run 25 and for
+  the revision from run 28 (``make port-timing`` on each configuration),
+  with the same port delays. The revision's ECO stage took the cells of the
+  reset's output paths to SLVT after its loads had slowed them, so those
+  outputs gained slack. At FF no group of the revision moved by more than
+  5.5 ps of setup (``cand_out``) or 0.1 ps of hold. The hand-off
+  constraints agree with the sign-off within 0.1 ps on both releases; the
+  flow and the timing models do not within 1 ps (Clocks and port timing,
+  below).
 
-  ==========  ==========  ==========  ==========  =========  ==========
-  Group       Setup 1.2   Setup 1.3   Change      Hold 1.2   Hold 1.3
-  ==========  ==========  ==========  ==========  =========  ==========
-  trk_in           140.6       141.2        +0.6       43.9        44.7
-  trk_ready        172.8       165.0        -7.8      220.9       220.2
-  vtx_in           315.4       316.0        +0.6       33.7        34.4
-  vtx_ready        314.9       307.1        -7.8      129.1       128.4
-  cand_ready       172.6       173.6        +1.0       40.2        39.8
-  cand_out          74.0        62.2       -11.8       79.8        79.4
-  reg_in          4008.8      4008.8        +0.0       39.4        39.4
-  reg_out         4078.9      4078.8        -0.1       87.0        87.0
-  scan_in          219.7       220.2        +0.5       34.2        36.5
-  scan_out         170.1       169.3        -0.8       79.3        79.3
-  resets           671.9       672.5        +0.6       none        none
-  ==========  ==========  ==========  ==========  =========  ==========
+  ==========  ==========  ============  ==========  ==========  =========  ==========
+  Group       Setup 1.2   Setup 1.3     Setup       Change      Hold 1.2   Hold
+                          (released)    (run 28)    (run 28)               (run 28)
+  ==========  ==========  ============  ==========  ==========  =========  ==========
+  trk_in           140.6         141.2       140.0        -0.6       43.9        43.5
+  trk_ready        172.8         165.0       189.2       +16.4      220.9       221.4
+  vtx_in           315.4         316.0       314.8        -0.6       33.7        33.2
+  vtx_ready        314.9         307.1       332.3       +17.4      129.1       129.6
+  cand_ready       172.6         173.6       171.0        -1.6       40.2        39.6
+  cand_out          74.0          62.2       106.1       +32.1       79.8        80.4
+  reg_in          4008.8        4008.8      4008.8        +0.0       39.4        39.4
+  reg_out         4078.9        4078.8      4078.9        +0.0       87.0        87.0
+  scan_in          219.7         220.2       219.1        -0.6       34.2        33.8
+  scan_out         170.1         169.3       170.4        +0.3       79.3        79.3
+  resets           671.9         672.5       671.3        -0.6       none        none
+  ==========  ==========  ============  ==========  ==========  =========  ==========
 
 - The sign-off's port budgets and its skew at port registers pass on 1.3 in
-  runs 23, 24 and 25.
+  runs 23, 24 and 25, and on the revision in run 28.
 
 Outline
 -------

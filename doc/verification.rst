@@ -151,16 +151,22 @@ synthesis whose cells the ECO keeps. ``make eco1-equivalence`` stands in for
 that item with our equivalence tool, in two steps: the resynthesis against
 the patched RTL (as ``make equivalence`` proves the released netlist), and
 the ECO's final netlist against the resynthesis with registers paired by
-name and compared one by one, with ``scan_en`` and ``test_mode`` held at 0
-and the scan outputs taken off both, as the sign-off compares them. The
-stages of both syntheses are its hints, which it checks rather than
-believes. ``make signoff`` runs it after ECO 1's other own checks.
+name and compared one by one, with ``scan_en`` held at 0 and the scan
+outputs taken off both. ``test_mode`` is free in both steps, as in ``make
+equivalence``; the sign-off holds it at 0 as well. The stages of both
+syntheses are its hints, which it checks rather than believes. ``make
+signoff`` runs it after ECO 1's other own checks.
 
-On release run 25's build both steps passed (run 26: 50 s and 28 minutes).
-A copy of the final netlist with one NAND2 in a product's cone made a NOR2
-failed the second step in 16 s, naming that cell. Glitches on clocks and
-resets are not looked for, and capture and shift are
-left to the scan checks and the timing of their modes.
+On release run 25's build both steps passed with ``test_mode`` held at 0
+(run 26: 50 s and 28 minutes). A copy of the final netlist with one NAND2
+in a product's cone made a NOR2 failed the second step in 16 s, naming that
+cell. With ``test_mode`` free, the second step failed on release 1.3's ECO
+in 27 s, naming the core reset synchronizer's output: the released ECO's
+new logic takes that reset in test mode where the RTL takes the reset pin
+(run 28). The revision of ECO 1 joins its cones with ``test_mode`` free,
+and run 28 proved it with ``test_mode`` free. Glitches on clocks and resets
+are not looked for, and capture and shift are left to the scan checks and
+the timing of their modes.
 
 Mutants
 -------

@@ -166,3 +166,9 @@ became a ``tool:`` row (``run26_eco1_equivalence``). Run 27 is ``make
 signoff`` from a fresh clone with that check in it: SIGNOFF PASS for the
 1.2 base, SIGNOFF OPEN for ECO 1 on the ``tool:`` row alone, the own
 equivalence check passing and the record unchanged (``run27_make_signoff``).
+Run 28 revised ECO 1 after release 1.3: its new registers take their clock
+leaves from their legal places, which took the sign-off's skew from 36.0
+back to 30.8 ps, and its cones take the core reset that the RTL gives in
+test mode, which our equivalence tool had found missing with the test mode
+free; it is ECO 1's sign-off with ``--record`` on run 27's build, not a
+release run (``run28_eco1_revision``).

@@ -130,7 +130,7 @@ except = [
     "u_registers.event_number*",
     "eco1_clock_leaf*",
 ]
-reason = "gates whose outputs drive nothing once the patch's cones drive their loads, each listed by the ECO stage with its output net; the 16 trailer event-number registers of the patch join the EVENTS clock gate's tree, on two of its leaves or on two leaf buffers of their own"
+reason = "gates whose outputs drive nothing once the patch's cones drive their loads, each listed by the ECO stage with its output net; the 16 trailer event-number registers of the patch join the EVENTS clock gate's tree, on its leaves or on leaf buffers of their own"
 
 # TARGETS OF ECO 1
 [[goal]]
