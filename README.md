@@ -44,7 +44,8 @@ been made of it. The revision mends two faults of the released ECO
   above the 35 ps of the target, where our tree check read 34.4 ps. The
   new registers now take their leaves from their legal places, joining a
   start leaf where one is near (two of them) and taking three new leaf
-  buffers for the rest, and the skew is 30.8 ps by both, as in 1.2. The ECO's configuration now holds the 35 ps as a goal.
+  buffers for the rest, and the skew is 30.8 ps by both, as in 1.2. The
+  ECO's configuration now holds the 35 ps as a goal.
 - Test mode. The released ECO's new logic takes the core reset from the
   reset synchronizer, where the RTL takes the reset pin in test mode. The
   cone script held `test_mode` low, where the two look alike; our
@@ -98,8 +99,8 @@ above. Run 27, `make signoff SIGNOFF_ARGS=--record` in a fresh clone of
 commit 5ba24e4 (the released ECO), gave SIGNOFF PASS for the 1.2 base and
 SIGNOFF OPEN for ECO 1 on the `tool:` row alone
 (`runs/run27_make_signoff.rst`). CI (`.ci/run`, empty `HOME`) passed on
-commit 8d39877 in 23 min 25 s on three cores, beside run 28, above the
-20-minute aim.
+commit 8d39877 in 23 min 25 s on three cores beside run 28, above the
+20-minute aim, and on commit 0ae02d0 in 13 min 21 s on twelve cores.
 
 ## Targets and results
 
