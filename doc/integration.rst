@@ -7,15 +7,17 @@ notes give what the chip team needs to place it, feed it, time it and test
 it. Figures come from sign-off run 21, ``make signoff`` in a fresh clone
 of commit 1556bc9 (release 1.2), and from the views that its
 ``make handoff`` wrote. Release 1.3, below, is an ECO on that layout, with
-its figures from sign-off run 24 and its port timing from release run 25.
+its figures from sign-off run 28 and release run 29, and its port timing
+from runs 28 and 29.
 
 Release 1.3
 -----------
 
 Release 1.3 is ECO 1 on the 1.2 layout. For integration it changes the
-register map and nothing at the pins. What follows holds for release 1.3
-(commit 288ee10) and for the revision of ECO 1 on ``main`` after it (run
-28), which is not yet released; where the two differ, both are given.
+register map and nothing at the pins. Release 1.3 is commit 6c70832,
+with release run 29; it carries ECO 1 as revised in run 28, and replaces a
+first cut of release 1.3 (commit 288ee10, release run 25), which is not to
+be integrated. Where the two differ, both are given below.
 
 - The four statistics counters (0x0005 to 0x0008) are cleared by a write of
   any data, mode RWC in ``doc/interface.rst``. Software written for 1.2 that
@@ -23,13 +25,12 @@ register map and nothing at the pins. What follows holds for release 1.3
   counters. The trailer's event number still counts from the core reset.
 - Ports, pins, pin order and outline are those of 1.2, and so are the
   placement and the clock tree but for the cells that the ECO names: the
-  sign-off's frozen check of runs 23 to 25 and 28 compared them with the
+  sign-off's frozen check of runs 23 to 25, 28 and 29 compared them with the
   1.2 layout. The revision hangs two of its new registers on a 1.2 clock
-  leaf and the others on three new leaf buffers, where the release added
-  five. The
-  ECO adds no strap to the power grid.
-- In test mode, the new logic of release 1.3 takes the core reset from the
-  reset synchronizer, not from ``rst_n`` as the RTL does; the revision
+  leaf and the others on three new leaf buffers, where the first cut added
+  five. The ECO adds no strap to the power grid.
+- In test mode, the new logic of the first cut takes the core reset from
+  the reset synchronizer, not from ``rst_n`` as the RTL does; release 1.3
   takes it from ``rst_n``. The functional mode is the same in both.
 - The constraints are 1.2's files, unchanged. The hand-off views of 1.3
   (``make handoff`` writes both releases, 1.3's under
@@ -38,19 +39,20 @@ register map and nothing at the pins. What follows holds for release 1.3
 - Setup slack at the ports moved by more than 2 ps only at the outputs
   that the core reset's nets reach, which the patch loads. The table gives
   the sign-off's worst slack in ps by port group in ``func`` at SS, for 1.2
-  from release run 25's build, for release 1.3 from release run 25 and for
-  the revision from run 28 (``make port-timing`` on each configuration),
+  from release run 25's build, for the first cut from release run 25 and
+  for release 1.3 from run 28 (``make port-timing`` on each configuration;
+  release run 29's build gave every figure again to the digit),
   with the same port delays. The revision's ECO stage took the cells of the
   reset's output paths to SLVT after its loads had slowed them, so those
   outputs gained slack. At FF no group of the revision moved by more than
   5.5 ps of setup (``cand_out``) or 0.1 ps of hold. The hand-off
-  constraints agree with the sign-off within 0.1 ps on both releases; the
+  constraints agree with the sign-off within 0.1 ps on both; the
   flow and the timing models do not within 1 ps (Clocks and port timing,
   below).
 
   ==========  ==========  ============  ==========  ==========  =========  ==========
-  Group       Setup 1.2   Setup 1.3     Setup       Change      Hold 1.2   Hold
-                          (released)    (run 28)    (run 28)               (run 28)
+  Group       Setup 1.2   Setup, first  Setup 1.3   Change      Hold 1.2   Hold
+                          cut (run 25)  (run 28)    (run 28)               (run 28)
   ==========  ==========  ============  ==========  ==========  =========  ==========
   trk_in           140.6         141.2       140.0        -0.6       43.9        43.5
   trk_ready        172.8         165.0       189.2       +16.4      220.9       221.4
@@ -66,7 +68,7 @@ register map and nothing at the pins. What follows holds for release 1.3
   ==========  ==========  ============  ==========  ==========  =========  ==========
 
 - The sign-off's port budgets and its skew at port registers pass on 1.3 in
-  runs 23, 24 and 25, and on the revision in run 28.
+  runs 23, 24 and 25 (the first cut), and in runs 28 and 29 (release 1.3).
 
 Outline
 -------

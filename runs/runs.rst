@@ -172,3 +172,8 @@ back to 30.8 ps, and its cones take the core reset that the RTL gives in
 test mode, which our equivalence tool had found missing with the test mode
 free; it is ECO 1's sign-off with ``--record`` on run 27's build, not a
 release run (``run28_eco1_revision``).
+Run 29 is the release run of release 1.3 with that revision, ``--release``
+in a fresh clone of commit 6c70832: SIGNOFF PASS for the 1.2 base and
+SIGNOFF FAIL for ECO 1 on its pending equivalence item alone, with every
+figure as recorded in runs 23 and 28 and the same final DEF as run 28
+(``run29_release``).

@@ -1,0 +1,118 @@
+Run 29: release run of 1.3 with ECO 1's revision
+=================================================
+
+Run 29 is the release run of release 1.3 as revised in run 28: ``make
+signoff`` with ``SIGNOFF_ARGS=--release`` in a fresh clone of commit
+6c70832, the release commit, with an empty ``build/`` (``CPUS=0-11
+THREADS=8``). It rebuilt the 1.2 base and ECO 1 and every stage and
+hand-off view of both from the committed files, read each view back,
+applied the RTL and test patches to a copy, ran the sign-off command under
+its release bars on both configurations, and the own checks, tree checks,
+power tables and our own equivalence check of ECO 1. It took 183 minutes
+(01:23 to 04:26 UTC on 2026-12-25) and ended with make's exit status 2:
+the 1.2 base gave SIGNOFF PASS, and ECO 1 gave SIGNOFF FAIL on its
+equivalence check alone. 165 lines of its output start with PASS; the only
+line that starts with FAIL is make's note that ECO 1's sign-off failed.
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tenorite_cpf: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS scan_shift: 8 chains, 2051 bits through 16184 flops, none wrong
+    PASS slvt_share: 3.8% (3696 of 96701 standard cells, cap 32%)
+    PASS all floorplan checks (final)
+    PASS clock_tree_ss: skew 30.8 ps over 16111 clk pins, macros' 14 included (at most 35)
+    PASS hold_cells: 5548 hold cells, scan_link 454, register_data 4835, port 0, macro_pin 232, gate_enable 0, logic 27, mixed 0; 5277 chain ends, 0 untimed under func (158 s)
+    PASS power table: 96708 cells, 13.80 mW, unattributed 0.00 mW (0.0%)
+
+    ERROR equiv        5 of 6 items passed, 2254 s
+            error registers: 98 of 16214 registers' next states are undecided: g_lane[0].u_lane.u_tangency.tol_high_6[10], ...
+    PASS  frozen       7 of 7 items passed, 480 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL tenorite_cpf-eco1 (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults
+    PASS scan_shift: 8 chains, 2147 bits through 16200 flops, none wrong
+    PASS slvt_share: 3.9% (3753 of 96917 standard cells, cap 32%)
+    PASS all floorplan checks (final)
+    PASS clock_tree_ss: skew 30.8 ps over 16127 clk pins, macros' 14 included (at most 35)
+    PASS hold_cells: 5551 hold cells, scan_link 458, register_data 4834, port 0, macro_pin 232, gate_enable 0, logic 27, mixed 0; 5280 chain ends, 0 untimed under func (193 s)
+    PASS power table: 96924 cells, 13.81 mW, unattributed 0.00 mW (0.0%)
+    FAIL sign-off: eco1_signoff_run
+
+Both reports carry the ``release`` flag. Under the release bars a row of
+``signoff/pending`` leaves nothing open, so ECO 1's equivalence item, which
+run 28 gave as open with its ``tool:`` row, fails the configuration: the
+same 98 registers of the four tolerance multipliers stay undecided, after
+2,254 s. This is the sign-off's check tried again on a fresh clone's build
+of the revision, as the pending row asks; the row stands. Every other
+check of ECO 1 passed, the frozen check and the nine goals among them (the
+35 ps clock skew goal that run 28 added included). The record check
+compared each configuration's 18 main figures with ``runs/signoff.csv`` of
+commit 6c70832 (the 1.2 base's from run 23, ECO 1's from run 28) and found
+all within their tolerance. Release 1.3 is therefore not signed off by
+this run; the 1.2 base is, again.
+
+Our own equivalence check of ECO 1 (``make eco1-equivalence``, which
+``make signoff`` runs after the ECO's other own checks) passed both steps
+with ``scan_en`` held low and ``test_mode`` free: the resynthesis against
+the patched RTL, and the final netlist against the resynthesis register by
+register in 26 minutes (the tool's verdict lines are in ``tools/README.rst``
+for run 28; this run's are the same words).
+
+The ECO stage wrote a final DEF byte for byte the same as run 28's, which
+was made on run 27's build with the scripts of commit 8d39877; the GDS
+differs from run 28's in its header's date alone (first difference at byte
+16). The stage printed the same counts: 326 cells added, 110 removed, 0
+moved, 33 resized, 651 nets with changed pins.
+
+Port timing
+-----------
+
+``make port-timing``, which ``make signoff`` does not run, was run
+afterwards on this build for ECO 1, with the command of run 25 and
+``CPUS=12-14 THREADS=3``. It ended with FAIL, as it does by design, because
+the flow and the timing models differ from the sign-off by more than 1 ps
+(86 of 88 figures; the pending row of release 1.2). Its 44 rows of slack by
+mode, corner and port group are the same, to the last digit, as run 28's,
+so the port slack table of the integration notes (section Release 1.3)
+holds for this release.
+
+Against the README
+------------------
+
+=========================================  ================  ================
+Figure                                     README (run 28)   Run 29
+=========================================  ================  ================
+ECO 1: cells added, fill aside             326               326
+ECO 1: start cells removed / moved         110 / 0           110 / 0
+ECO 1: start cells resized                 33                33
+ECO 1: nets rerouted                       800               800
+Setup slack at SS (ps)                     +36.7             +36.7
+Hold slack at FF (ps)                      +10.6             +10.6
+Clock skew, tree check / sign-off (ps)     30.8 / 30.8       30.8 / 30.8
+Static drop, worst rail (%)                0.78              0.78
+Power on the workload (mW)                 21.81             21.81
+The design's own power (mW)                13.81             13.81
+SLVT share                                 3.9%              3.9%
+Hold cells                                 5,551             5,551
+Coverage, lines / branches                 100% / 99.7%      100% / 99.7%
+Mutants                                    30/30, 20/20      30/30, 20/20
+Bench event cycles                         239               239
+Equivalence (sign-off)                     98 undecided      98 undecided
+Equivalence (own, ``test_mode`` free)      both steps pass   both steps pass
+=========================================  ================  ================
+
+The 1.2 base's figures equal run 21's, as recorded: setup +37.3 ps, hold
++10.6 ps, skew 30.8 ps, 21.80 mW (13.80 mW own), drop 0.78%, 87,461
+cells synthesized and 96,701 placed, 5,548 hold cells, SLVT share 3.8%.
+
+What was not run
+----------------
+
+- ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of the
+  revision: run 28 recorded ECO 1's figures with ``--record`` on run 27's
+  build, and this run's record check found them within tolerance, but no
+  run has recorded both configurations from one fresh clone of the revision.
+  It would end with SIGNOFF OPEN for ECO 1 on the ``tool:`` row, not PASS.
+- CI ran on commit 8cec508 in its own fresh clone after this run; its
+  result is in the README.

@@ -13,9 +13,10 @@ L-shaped outline whose north-east quarter belongs to the vertex finder.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed design of release 1.3 of run 24 (drawn
-by `make picture`, reduced by `make layout-picture`); the revision of run
-28 adds and moves only a few hundred small cells along the south edge. The six sector banks
+The picture is the routed design of the first cut of release 1.3, run 24
+(drawn by `make picture`, reduced by `make layout-picture`); release 1.3 as
+released in run 29 differs from it only in a few hundred small cells along
+the south edge (`runs/eco1_layout.png`). The six sector banks
 stand in mirrored pairs on the north edge, the candidate buffer at the
 middle of the south edge.
 
@@ -32,13 +33,13 @@ patched copy. The trailer's event number moved to a register of its own,
 so a clear does not renumber the trailers (review case E1 in
 `doc/design_review.rst`).
 
-Release 1.3 is commit 288ee10, with release run 25. After it, ECO 1 was
-revised on `main` (commits 2420f4b and 8d39877), and the revision is **not
-yet released**: no release run and no `make signoff` from a fresh clone has
-been made of it. The revision mends two faults of the released ECO
+Release 1.3 is commit 6c70832, with release run 29
+(`runs/run29_release.rst`). It carries ECO 1 as revised in run 28 (commits
+2420f4b and 8d39877). It replaces a first cut of release 1.3, commit
+288ee10 with release run 25, which had two faults that the revision mends
 (`runs/run28_eco1_revision.rst`):
 
-- Clock skew. The released ECO hung five new leaf buffers on the net that
+- Clock skew. The first cut hung five new leaf buffers on the net that
   the counters' clock gate drives, which made every register under that
   gate up to 12 ps later at SS; the sign-off's skew figure read 36.0 ps,
   above the 35 ps of the target, where our tree check read 34.4 ps. The
@@ -46,22 +47,22 @@ been made of it. The revision mends two faults of the released ECO
   start leaf where one is near (two of them) and taking three new leaf
   buffers for the rest, and the skew is 30.8 ps by both, as in 1.2. The
   ECO's configuration now holds the 35 ps as a goal.
-- Test mode. The released ECO's new logic takes the core reset from the
+- Test mode. The first cut's new logic takes the core reset from the
   reset synchronizer, where the RTL takes the reset pin in test mode. The
   cone script held `test_mode` low, where the two look alike; our
   equivalence tool found the difference with `test_mode` free (run 28).
   The functional mode is not affected. The cones are now joined with
   `test_mode` free.
 
-Figures of the released ECO come from sign-off run 24, ECO 1's sign-off
-with `--record` on the build of a fresh clone of commit c81a083, which
-release run 25 repeated (`runs/run24_eco1_signoff.rst`,
-`runs/run25_release.rst`). Figures of the revision come from run 28, ECO
-1's sign-off with `--record` and its own checks on the build of run 27 (a
-fresh clone of commit 5ba24e4) in a clone of commit 8d39877; the 1.2 base
-was not signed again there.
+Figures of release 1.3 come from run 28, ECO 1's sign-off with
+`--record` and its own checks on the build of run 27 (a fresh clone of
+commit 5ba24e4) in a clone of commit 8d39877; release run 29 rebuilt both
+configurations from an empty `build/` in a fresh clone of commit 6c70832
+and gave every figure of the last column again, with the same final DEF.
+Figures of the first cut come from sign-off run 24, which release run 25
+repeated (`runs/run24_eco1_signoff.rst`, `runs/run25_release.rst`).
 
-| Figure | 1.2 (run 21) | 1.3 target | 1.3 released (run 24) | `main` (run 28) |
+| Figure | 1.2 (run 21) | 1.3 target | 1.3 first cut (run 24) | 1.3 (runs 28 and 29) |
 |---|---|---|---|---|
 | Cells added by the ECO, fill aside | none | at most 400, counted by class | 327: 116 AND2, 43 INV, 42 AO32, 23 BUF, 18 OA211, 16 AO332, 16 scan flops, 14 AND3, 39 others; met | 326: 111 AND2, 43 INV, 42 AO32, 21 BUF, 20 OA211, 17 AND3, 16 AO332, 16 scan flops, 40 others; met |
 | Start cells moved | none | 0 | 0, met | 0, met |
@@ -72,35 +73,37 @@ was not signed again there.
 | Hold slack at FF, `func` and `shift` | +10.6 ps | at least +10 ps | +10.6 ps, met | +10.6 ps, met |
 | Clock skew over all `clk` pins, macros included | 30.8 ps | at most 35 ps | 34.4 ps by the tree check; the sign-off's figure, without the macros, 36.0 ps: missed by the sign-off's figure | 30.8 ps by the tree check and by the sign-off's figure; met |
 | Workload power at TT | 21.80 mW | at most 22.0 mW | 21.81 mW, met | 21.81 mW, met |
-| Ports, pins and the timing models' arcs at the ports | as 1.2 | unchanged pins; models regenerated, port slack by group against 1.2 | pins unchanged (frozen check); models regenerated and read back; the outputs that the core reset reaches have 7.8 to 11.8 ps less setup slack at SS by the sign-off (release run 25) | pins unchanged; models regenerated and read back; those outputs have 16.4 to 32.1 ps more setup slack at SS, no other group moved by more than 1.6 ps (`doc/integration.rst`) |
-| Everything else that 1.2 passes | pass | pass | pass but equivalence: DRC, LVS, drop 0.78%, SLVT share 3.9%, coverage 100%/99.7%, mutants 30/30 and 20/20, `bench_event_cycles` 239, rtl check, own, tree and power-table checks; the sign-off's equivalence leaves 98 registers undecided (pending row, `tool:`), our own check proves them with `test_mode` held low (run 26) | the same, with 5,551 hold cells; the sign-off's equivalence leaves the same 98 registers undecided; our own check proves the resynthesis equal to the patched RTL and the final netlist equal to the resynthesis with `test_mode` free (run 28) |
+| Ports, pins and the timing models' arcs at the ports | as 1.2 | unchanged pins; models regenerated, port slack by group against 1.2 | pins unchanged (frozen check); models regenerated and read back; the outputs that the core reset reaches have 7.8 to 11.8 ps less setup slack at SS by the sign-off (release run 25) | pins unchanged; models regenerated and read back; those outputs have 16.4 to 32.1 ps more setup slack at SS, no other group moved by more than 1.6 ps (`doc/integration.rst`; run 29's port timing the same to the digit) |
+| Everything else that 1.2 passes | pass | pass | pass but equivalence: DRC, LVS, drop 0.78%, SLVT share 3.9%, coverage 100%/99.7%, mutants 30/30 and 20/20, `bench_event_cycles` 239, rtl check, own, tree and power-table checks; the sign-off's equivalence leaves 98 registers undecided (pending row, `tool:`), our own check proves them with `test_mode` held low (run 26) | the same, with 5,551 hold cells; the sign-off's equivalence leaves the same 98 registers undecided; our own check proves the resynthesis equal to the patched RTL and the final netlist equal to the resynthesis with `test_mode` free (runs 28 and 29) |
 
 ECO 1 passes every target above but the sign-off's equivalence check,
 which leaves the 98 registers of the four tolerance multipliers undecided,
-so its sign-off ends with SIGNOFF OPEN and release 1.3 is not signed off
-(see Status). The pending row starts with `tool:`: the sign-off's solver
-had not decided them after 100 minutes by hand, the synthesis redraws the
-multipliers on any change of the logic, and our own equivalence check
-(`make eco1-equivalence`, which `make signoff` runs) proves what the item
-claims (`runs/run26_eco1_equivalence.rst`). Run 28 tried the sign-off's
-check again on run 27's build, as the row asks: the same 98 registers stay
-undecided. `runs/eco1_layout.png` shows where the revision's new cells
-went, along the south edge with the register block and the candidate
-buffer.
+so its sign-off ends with SIGNOFF OPEN (SIGNOFF FAIL under the release
+bars) and release 1.3 is not signed off (see Status). The pending row
+starts with `tool:`: the sign-off's solver had not decided them after 100
+minutes by hand, the synthesis redraws the multipliers on any change of
+the logic, and our own equivalence check (`make eco1-equivalence`, which
+`make signoff` runs) proves what the item claims
+(`runs/run26_eco1_equivalence.rst`). Run 28 tried the sign-off's check
+again on run 27's build, and release run 29 on a fresh clone's build of
+the revision, as the row asks: the same 98 registers stay undecided.
+`runs/eco1_layout.png` shows where the revision's new cells went, along
+the south edge with the register block and the candidate buffer.
 
-Release run 25, `make signoff` with `SIGNOFF_ARGS=--release` in a fresh
-clone of commit 288ee10: the 1.2 base gave SIGNOFF PASS under the release
-bars (30 checks passed, its 18 record figures within tolerance of run
-21's), and ECO 1 gave SIGNOFF FAIL on its equivalence check alone, since
-under those bars a pending row leaves nothing open (29 checks passed, the
-frozen and record checks among them). Every own, tree and power-table
-check passed on both, and every figure of ECO 1 equals the released column
-above. Run 27, `make signoff SIGNOFF_ARGS=--record` in a fresh clone of
-commit 5ba24e4 (the released ECO), gave SIGNOFF PASS for the 1.2 base and
-SIGNOFF OPEN for ECO 1 on the `tool:` row alone
-(`runs/run27_make_signoff.rst`). CI (`.ci/run`, empty `HOME`) passed on
-commit 8d39877 in 23 min 25 s on three cores beside run 28, above the
-20-minute aim, and on commit 0ae02d0 in 13 min 21 s on twelve cores.
+Release run 29, `make signoff` with `SIGNOFF_ARGS=--release` in a fresh
+clone of commit 6c70832 (183 minutes on twelve cores): the 1.2 base gave
+SIGNOFF PASS under the release bars (30 checks passed, its 18 record
+figures within tolerance of run 21's), and ECO 1 gave SIGNOFF FAIL on its
+equivalence check alone, since under those bars a pending row leaves
+nothing open (29 checks passed, the frozen, goal and record checks among
+them). Every own, tree and power-table check passed on both, our own
+equivalence check of ECO 1 passed both steps with `test_mode` free, and
+every figure of ECO 1 equals the last column above. Release run 25 gave
+the first cut the same verdicts. No `make signoff SIGNOFF_ARGS=--record`
+has been made from a fresh clone of the revision; run 27 made one of the
+first cut (commit 5ba24e4: SIGNOFF PASS for the 1.2 base, SIGNOFF OPEN for
+ECO 1 on the `tool:` row alone, `runs/run27_make_signoff.rst`).
+CI_LINE
 
 ## Targets and results
 
@@ -186,10 +189,11 @@ the hold-cell row stays (5,548 cells in run 21).
 
 ## Status
 
-Release 1.3 is **not signed off**: in runs 23, 24 and 28 (the revision) the
-sign-off of ECO 1 ends with SIGNOFF OPEN, and in its release run 25 with
-SIGNOFF FAIL, because its equivalence check leaves the 98 registers of
-the four tolerance multipliers undecided against the resynthesis (the
+Release 1.3 is **not signed off**: in runs 23, 24 and 28 the sign-off of
+ECO 1 ends with SIGNOFF OPEN, and in the release runs 25 (the first cut)
+and 29 (release 1.3, commit 6c70832) with SIGNOFF FAIL, because its
+equivalence check leaves the 98 registers of the four tolerance
+multipliers undecided against the resynthesis (the
 pending row `tenorite_cpf-eco1:equiv:registers`); every other check of
 ECO 1, its own, tree and power-table checks, and its targets above pass.
 The row starts with `tool:`: the sign-off's solver had not decided those
@@ -197,9 +201,9 @@ registers after 100 minutes by hand, the synthesis redraws the multipliers
 on any change of the logic, and our own equivalence check, which stands in
 for the item, proves the ECO's final netlist equal to the resynthesis and
 the resynthesis equal to the patched RTL (run 26 with `test_mode` held low
-on the released ECO, run 28 with it free on the revision).
-The 1.2 base, on which it is an ECO, is signed off, as below, and run 23
-gave it SIGNOFF PASS again.
+on the first cut, runs 28 and 29 with it free on the revision).
+The 1.2 base, on which it is an ECO, is signed off, as below, and runs 23,
+25, 27 and 29 gave it SIGNOFF PASS again.
 
 The block is **signed off** at release 1.2: sign-off run 21, one
 `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit 1556bc9 on
@@ -241,23 +245,30 @@ Open or not checked, as listed in `runs/run20_power.rst`,
 
 - ECO 1's equivalence against its resynthesis is undecided in the
   sign-off on the four tolerance multipliers, which the resynthesis builds
-  anew (pending, `tool:`); run 28 tried it again with the same result.
-  Our own equivalence check proves the ECO's final netlist equal to the
-  resynthesis register by register and the resynthesis equal to the
+  anew (pending, `tool:`); runs 28 and 29 tried it again with the same
+  result. Our own equivalence check proves the ECO's final netlist equal to
+  the resynthesis register by register and the resynthesis equal to the
   patched RTL, with `scan_en` held low and `test_mode` free (`make
-  eco1-equivalence`, run 28 on the revision); it was seen to fail on a copy
-  of the netlist with one gate changed (run 26).
-- Release 1.3 as released (commit 288ee10) takes the core reset of ECO 1's
-  new logic from the reset synchronizer in test mode, where the RTL takes
-  the reset pin, and its sign-off's skew figure is 36.0 ps against the
-  35 ps target. The revision on `main` mends both (run 28), but has had no
-  release run and no `make signoff` from a fresh clone.
-- An earlier trial of our equivalence tool on the released ECO against the
-  patched RTL with `test_mode` free reported a difference at
-  `cand_data[30]` on a witness that it marked incomplete; the test-mode
-  reset above probably explains it, but that job was not run again.
-- Release 1.3's release run, run 25, ends with SIGNOFF FAIL on ECO 1's
-  equivalence, the same 98 registers; the 1.2 base passes in it.
+  eco1-equivalence`, runs 28 and 29 on the revision); it was seen to fail
+  on a copy of the netlist with one gate changed (run 26).
+- No `make signoff SIGNOFF_ARGS=--record` has been made from a fresh clone
+  of release 1.3 (commit 6c70832): ECO 1's recorded figures come from run
+  28 on run 27's build, and the 1.2 base's from run 23. Release run 29's
+  record check found both within tolerance. Such a run would end with
+  SIGNOFF OPEN for ECO 1, not PASS, while the `tool:` row stands.
+- The first cut of release 1.3 (commit 288ee10) takes the core reset of
+  ECO 1's new logic from the reset synchronizer in test mode, where the RTL
+  takes the reset pin, and its sign-off's skew figure is 36.0 ps against
+  the 35 ps target. Release 1.3 (commit 6c70832) mends both; the first cut
+  is not to be integrated.
+- Our equivalence tool's direct job, ECO 1's final netlist against the
+  patched RTL with `test_mode` free (the job of `make equivalence`), had
+  reported a difference at `cand_data[30]` on the first cut, on a witness
+  that it marked incomplete; the test-mode reset above probably explains
+  it. On the revision the same job, run by hand on run 28's build, ended
+  inconclusive after 25 minutes with no difference at a port
+  (`tools/README.rst`). It proves nothing; the two steps of `make
+  eco1-equivalence` above do.
 
 - The hold-cell count (5,548 against release 1.1's 4,000) is still missed.
 - The flow (up to 13.5 ps) and the timing models (up to 5.0 ps) do not agree
