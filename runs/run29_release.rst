@@ -114,5 +114,6 @@ What was not run
   build, and this run's record check found them within tolerance, but no
   run has recorded both configurations from one fresh clone of the revision.
   It would end with SIGNOFF OPEN for ECO 1 on the ``tool:`` row, not PASS.
-- CI ran on commit 8cec508 in its own fresh clone after this run; its
-  result is in the README.
+- CI (``.ci/run`` with an empty ``HOME``) ran in its own fresh clone of
+  commit 8cec508, which adds a tool note to the release commit, after this
+  run, on twelve cores (``CPUS=0-11 THREADS=8``): it passed in 13 min 24 s.

@@ -103,7 +103,8 @@ the first cut the same verdicts. No `make signoff SIGNOFF_ARGS=--record`
 has been made from a fresh clone of the revision; run 27 made one of the
 first cut (commit 5ba24e4: SIGNOFF PASS for the 1.2 base, SIGNOFF OPEN for
 ECO 1 on the `tool:` row alone, `runs/run27_make_signoff.rst`).
-CI_LINE
+CI (`.ci/run`, empty `HOME`) passed on commit 8cec508, release 1.3 with a
+tool note added, in 13 min 24 s on twelve cores after run 29.
 
 ## Targets and results
 
