@@ -77,6 +77,20 @@ mode, corner and port group are the same, to the last digit, as run 28's,
 so the port slack table of the integration notes (section Release 1.3)
 holds for this release.
 
+More DRC windows
+----------------
+
+The sign-off's DRC checks 85 of the die's 425 windows of 10 um, drawn by
+its seed. After this run, four more draws were run on this build, each
+``signoff run signoff/tenorite_cpf_eco1.toml --only drc --seed N`` with
+its own ``--out``, N from 1 to 4, on three or four cores each. Each
+ended ``PASS  drc  3 of 3 items passed`` in 1,731 to 2,183 s, with no
+marker outside the rules that stock blocks break too (188,277 to 192,529
+of those, in 15 such rules where the release draw met 14; the sign-off
+does not judge them). A scratch count of the windows by their centres (not
+kept) gives 238 distinct windows over the five draws, so 187 windows of
+the die have not been checked by the deck.
+
 Against the README
 ------------------
 
