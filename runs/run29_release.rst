@@ -81,14 +81,14 @@ More DRC windows
 ----------------
 
 The sign-off's DRC checks 85 of the die's 425 windows of 10 um, drawn by
-its seed. After this run, four more draws were run on this build, each
+its seed. After this run, nine more draws were run on this build, each
 ``signoff run signoff/tenorite_cpf_eco1.toml --only drc --seed N`` with
-its own ``--out``, N from 1 to 4, on three or four cores each. Each
+its own ``--out``, N from 1 to 9, on three or four cores each. Each
 ended ``PASS  drc  3 of 3 items passed`` in 1,731 to 2,183 s, with no
-marker outside the rules that stock blocks break too (188,277 to 192,529
+marker outside the rules that stock blocks break too (182,930 to 192,529
 of those, in 15 such rules where the release draw met 14; the sign-off
 does not judge them). A scratch count of the windows by their centres (not
-kept) gives 238 distinct windows over the five draws, so 187 windows of
+kept) gives 287 distinct windows over the ten draws, so 138 windows of
 the die have not been checked by the deck.
 
 Against the README

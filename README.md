@@ -278,10 +278,10 @@ Open or not checked, as listed in `runs/run20_power.rst`,
   and fails at 1 ps, so `make signoff` does not run it.
 - DRC ran on 85 of the 425 windows that the command draws (the fill step
   checks the gate-pitch fault over the whole die). On release 1.3's
-  layout, four more draws of the sign-off's DRC (`--only drc --seed 1` to
-  `4`, on run 29's build) passed, each on 85 windows; with run 29's draw
-  they cover 238 distinct windows (a scratch count by the windows'
-  centres), so 187 windows have never been checked.
+  layout, nine more draws of the sign-off's DRC (`--only drc --seed 1` to
+  `9`, on run 29's build) passed, each on 85 windows; with run 29's draw
+  they cover 287 distinct windows (a scratch count by the windows'
+  centres), so 138 windows have never been checked.
 - The command's equivalence check rests 2,148 of 49,618 compare points on
   random cycles (our own `make equivalence` proves the placed netlist).
 - Capture mode and fault coverage are not tested, the bump map is an
