@@ -7,8 +7,8 @@ notes give what the chip team needs to place it, feed it, time it and test
 it. Figures come from sign-off run 21, ``make signoff`` in a fresh clone
 of commit 1556bc9 (release 1.2), and from the views that its
 ``make handoff`` wrote. Release 1.3, below, is an ECO on that layout, with
-its figures from sign-off run 28 and release run 29, and its port timing
-from runs 28 and 29.
+its figures from sign-off run 28, release run 29 and record run 30, and its
+port timing from runs 28 and 29.
 
 Release 1.3
 -----------
@@ -68,7 +68,8 @@ be integrated. Where the two differ, both are given below.
   ==========  ==========  ============  ==========  ==========  =========  ==========
 
 - The sign-off's port budgets and its skew at port registers pass on 1.3 in
-  runs 23, 24 and 25 (the first cut), and in runs 28 and 29 (release 1.3).
+  runs 23, 24 and 25 (the first cut), and in runs 28, 29 and 30 (release
+  1.3).
 
 Outline
 -------

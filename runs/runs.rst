@@ -177,3 +177,8 @@ in a fresh clone of commit 6c70832: SIGNOFF PASS for the 1.2 base and
 SIGNOFF FAIL for ECO 1 on its pending equivalence item alone, with every
 figure as recorded in runs 23 and 28 and the same final DEF as run 28
 (``run29_release``).
+Run 30 is ``make signoff`` with ``--record`` in a fresh clone of commit
+f084916, whose stage inputs are those of release 1.3: SIGNOFF PASS for the
+1.2 base and SIGNOFF OPEN for ECO 1 on its ``tool:`` row alone, every own
+check passing and ``runs/signoff.csv`` written again unchanged
+(``run30_make_signoff``).

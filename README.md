@@ -58,7 +58,9 @@ Figures of release 1.3 come from run 28, ECO 1's sign-off with
 `--record` and its own checks on the build of run 27 (a fresh clone of
 commit 5ba24e4) in a clone of commit 8d39877; release run 29 rebuilt both
 configurations from an empty `build/` in a fresh clone of commit 6c70832
-and gave every figure of the last column again, with the same final DEF.
+and gave every figure of the last column again, with the same final DEF,
+and run 30, `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit
+f084916 (the same stage inputs), wrote `runs/signoff.csv` again unchanged.
 Figures of the first cut come from sign-off run 24, which release run 25
 repeated (`runs/run24_eco1_signoff.rst`, `runs/run25_release.rst`).
 
@@ -99,10 +101,14 @@ nothing open (29 checks passed, the frozen, goal and record checks among
 them). Every own, tree and power-table check passed on both, our own
 equivalence check of ECO 1 passed both steps with `test_mode` free, and
 every figure of ECO 1 equals the last column above. Release run 25 gave
-the first cut the same verdicts. No `make signoff SIGNOFF_ARGS=--record`
-has been made from a fresh clone of the revision; run 27 made one of the
-first cut (commit 5ba24e4: SIGNOFF PASS for the 1.2 base, SIGNOFF OPEN for
-ECO 1 on the `tool:` row alone, `runs/run27_make_signoff.rst`).
+the first cut the same verdicts. Run 30, `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone of commit f084916, whose stage
+inputs are release 1.3's (188 minutes on twelve cores), gave SIGNOFF PASS
+for the 1.2 base and SIGNOFF OPEN for ECO 1 on the `tool:` row alone, with
+every own, tree and power-table check and our own equivalence check
+passing, both final DEFs byte for byte run 29's and `runs/signoff.csv`
+written again unchanged (`runs/run30_make_signoff.rst`); run 27 had made
+the same run on the first cut.
 CI (`.ci/run`, empty `HOME`) passed on commit 8cec508, release 1.3 with a
 tool note added, in 13 min 24 s on twelve cores after run 29.
 
@@ -190,7 +196,7 @@ the hold-cell row stays (5,548 cells in run 21).
 
 ## Status
 
-Release 1.3 is **not signed off**: in runs 23, 24 and 28 the sign-off of
+Release 1.3 is **not signed off**: in runs 23, 24, 28 and 30 the sign-off of
 ECO 1 ends with SIGNOFF OPEN, and in the release runs 25 (the first cut)
 and 29 (release 1.3, commit 6c70832) with SIGNOFF FAIL, because its
 equivalence check leaves the 98 registers of the four tolerance
@@ -202,9 +208,9 @@ registers after 100 minutes by hand, the synthesis redraws the multipliers
 on any change of the logic, and our own equivalence check, which stands in
 for the item, proves the ECO's final netlist equal to the resynthesis and
 the resynthesis equal to the patched RTL (run 26 with `test_mode` held low
-on the first cut, runs 28 and 29 with it free on the revision).
+on the first cut, runs 28, 29 and 30 with it free on the revision).
 The 1.2 base, on which it is an ECO, is signed off, as below, and runs 23,
-25, 27 and 29 gave it SIGNOFF PASS again.
+25, 27, 29 and 30 gave it SIGNOFF PASS again.
 
 The block is **signed off** at release 1.2: sign-off run 21, one
 `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit 1556bc9 on
@@ -246,17 +252,17 @@ Open or not checked, as listed in `runs/run20_power.rst`,
 
 - ECO 1's equivalence against its resynthesis is undecided in the
   sign-off on the four tolerance multipliers, which the resynthesis builds
-  anew (pending, `tool:`); runs 28 and 29 tried it again with the same
+  anew (pending, `tool:`); runs 28, 29 and 30 tried it again with the same
   result. Our own equivalence check proves the ECO's final netlist equal to
   the resynthesis register by register and the resynthesis equal to the
   patched RTL, with `scan_en` held low and `test_mode` free (`make
-  eco1-equivalence`, runs 28 and 29 on the revision); it was seen to fail
+  eco1-equivalence`, runs 28, 29 and 30 on the revision); it was seen to fail
   on a copy of the netlist with one gate changed (run 26).
-- No `make signoff SIGNOFF_ARGS=--record` has been made from a fresh clone
-  of release 1.3 (commit 6c70832): ECO 1's recorded figures come from run
-  28 on run 27's build, and the 1.2 base's from run 23. Release run 29's
-  record check found both within tolerance. Such a run would end with
-  SIGNOFF OPEN for ECO 1, not PASS, while the `tool:` row stands.
+- `make signoff SIGNOFF_ARGS=--record` from a fresh clone (run 30) ends
+  with SIGNOFF OPEN for ECO 1, not the SIGNOFF PASS that release 1.3 asks
+  for, while the `tool:` row above stands. The record it wrote equals the
+  committed one: ECO 1's figures first recorded by run 28, the 1.2 base's
+  by run 23.
 - The first cut of release 1.3 (commit 288ee10) takes the core reset of
   ECO 1's new logic from the reset synchronizer in test mode, where the RTL
   takes the reset pin, and its sign-off's skew figure is 36.0 ps against
