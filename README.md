@@ -109,8 +109,8 @@ every own, tree and power-table check and our own equivalence check
 passing, both final DEFs byte for byte run 29's and `runs/signoff.csv`
 written again unchanged (`runs/run30_make_signoff.rst`); run 27 had made
 the same run on the first cut.
-CI (`.ci/run`, empty `HOME`) passed on commit 8cec508, release 1.3 with a
-tool note added, in 13 min 24 s on twelve cores after run 29.
+CI (`.ci/run`, empty `HOME`) passed on commit f084916, release 1.3 with
+documents added, in 12 min 52 s on twelve cores after run 30.
 
 ## Targets and results
 
