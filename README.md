@@ -283,11 +283,15 @@ Open or not checked, as listed in `runs/run20_power.rst`,
   constraints do (0.1 ps). `make port-timing` prints the four side by side
   and fails at 1 ps, so `make signoff` does not run it.
 - DRC ran on 85 of the 425 windows that the command draws (the fill step
-  checks the gate-pitch fault over the whole die). On release 1.3's
-  layout, nine more draws of the sign-off's DRC (`--only drc --seed 1` to
-  `9`, on run 29's build) passed, each on 85 windows; with run 29's draw
-  they cover 287 distinct windows (a scratch count by the windows'
-  centres), so 138 windows have never been checked.
+  checks the gate-pitch fault over the whole die). 96 of the 425 lie in
+  the notch, outside the L-shaped die, and hold no layout; no draw took
+  one. On release 1.3's layout, 21 more draws of the sign-off's DRC
+  (`--only drc --seed 1` to `21`, on run 29's build) passed, each on 85
+  windows; with run 29's draw they cover 314 of the 329 windows of the L
+  (a scratch count by the windows' centres, not kept). The 15 never
+  checked lie along the north edge among the macros (11) and at the east
+  edge (4). An earlier count here gave 138 unchecked windows: it counted
+  the notch.
 - The command's equivalence check rests 2,148 of 49,618 compare points on
   random cycles (our own `make equivalence` proves the placed netlist).
 - Capture mode and fault coverage are not tested, the bump map is an
