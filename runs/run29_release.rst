@@ -90,18 +90,18 @@ of those, in 15 such rules where the release draw met 14; the sign-off
 does not judge them). A scratch count of the windows by their centres (not
 kept) gives 287 distinct windows over the ten draws.
 
-Twelve more draws followed on 2026-12-25, seeds 10 to 21, each on three
-cores (seeds 10 to 17 one after another beside run 30, 18 to 21 side by
-side after it). Each ended ``PASS  drc  3 of 3 items passed`` in 1,844 to
-2,268 s, with 187,155 to 196,408 markers in the 14 or 15 rules that stock
-blocks break too. 96 of the die's 425 windows lie in the notch, outside
-the L-shaped die area of the DEF, and hold no layout; none of the 22 draws
-took one, so the first count's 138 unchecked windows counted those 96.
-The 22 draws cover 314 of the 329 windows of the L. The 15 that no draw
-took are the tiles (column, row) of a 25 x 17 grid from the south-west
-corner: (0, 16), (1, 16), (2, 16), (3, 16), (4, 16), (5, 16), (7, 16),
-(8, 16), (11, 16), (1, 14), (11, 14) along the north edge among the
-macros, and (23, 7), (24, 4), (24, 6), (24, 7) at the east edge.
+Seventeen more draws followed on 2026-12-25, seeds 10 to 26, each on
+three cores (seeds 10 to 17 one after another beside run 30, 18 to 21 and
+then 22 to 26 side by side after it). Each ended ``PASS  drc  3 of 3 items
+passed`` in 1,844 to 2,268 s, with 186,083 to 196,408 markers in the 14 or
+15 rules that stock blocks break too. 96 of the die's 425 windows lie in
+the notch, outside the L-shaped die area of the DEF, and hold no layout;
+none of the 27 draws took one, so the first count's 138 unchecked windows
+counted those 96. The 27 draws cover 315 of the 329 windows of the L. The
+14 that no draw took are the tiles (column, row) of a 25 x 17 grid from
+the south-west corner: (0, 16), (1, 16), (2, 16), (3, 16), (4, 16),
+(5, 16), (7, 16), (8, 16), (11, 16), (1, 14) along the north edge among
+the macros, and (23, 7), (24, 4), (24, 6), (24, 7) at the east edge.
 
 Against the README
 ------------------

@@ -285,11 +285,11 @@ Open or not checked, as listed in `runs/run20_power.rst`,
 - DRC ran on 85 of the 425 windows that the command draws (the fill step
   checks the gate-pitch fault over the whole die). 96 of the 425 lie in
   the notch, outside the L-shaped die, and hold no layout; no draw took
-  one. On release 1.3's layout, 21 more draws of the sign-off's DRC
-  (`--only drc --seed 1` to `21`, on run 29's build) passed, each on 85
-  windows; with run 29's draw they cover 314 of the 329 windows of the L
-  (a scratch count by the windows' centres, not kept). The 15 never
-  checked lie along the north edge among the macros (11) and at the east
+  one. On release 1.3's layout, 26 more draws of the sign-off's DRC
+  (`--only drc --seed 1` to `26`, on run 29's build) passed, each on 85
+  windows; with run 29's draw they cover 315 of the 329 windows of the L
+  (a scratch count by the windows' centres, not kept). The 14 never
+  checked lie along the north edge among the macros (10) and at the east
   edge (4). An earlier count here gave 138 unchecked windows: it counted
   the notch.
 - The command's equivalence check rests 2,148 of 49,618 compare points on
