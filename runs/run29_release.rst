@@ -95,13 +95,27 @@ three cores (seeds 10 to 17 one after another beside run 30, 18 to 21 and
 then 22 to 26 side by side after it). Each ended ``PASS  drc  3 of 3 items
 passed`` in 1,844 to 2,268 s, with 186,083 to 196,408 markers in the 14 or
 15 rules that stock blocks break too. 96 of the die's 425 windows lie in
-the notch, outside the L-shaped die area of the DEF, and hold no layout;
-none of the 27 draws took one, so the first count's 138 unchecked windows
-counted those 96. The 27 draws cover 315 of the 329 windows of the L. The
-14 that no draw took are the tiles (column, row) of a 25 x 17 grid from
-the south-west corner: (0, 16), (1, 16), (2, 16), (3, 16), (4, 16),
-(5, 16), (7, 16), (8, 16), (11, 16), (1, 14) along the north edge among
-the macros, and (23, 7), (24, 4), (24, 6), (24, 7) at the east edge.
+the notch, outside the L-shaped die area of the DEF, and hold no layout,
+so the first count's 138 unchecked windows counted those 96.
+
+A scratch count (not kept) places each of the 2,295 window files of the 27
+draws on a 25 x 17 grid of tiles from the south-west corner, by the centre
+of the box of its vias, which the draw cuts at the window's edge. 24 files
+hold no via, only one cell at the L's inner edge, halfway along a tile:
+(12, 11), (12, 13) to (12, 16) up the north arm's edge, and (15, 8),
+(20, 8), (23, 8) and (24, 8) along the south arm's. The draws of (12, 11),
+(12, 14), (15, 8) and (20, 8) that hold vias show what those tiles' windows
+hold, so we count these 24 files as windows of the notch beside the edge,
+not of the L. The 27 draws then cover 310 of the 329 windows of the L. The
+19 that no draw took are the tiles (column, row) (0, 16), (1, 16), (2, 16),
+(3, 16), (4, 16), (5, 16), (7, 16), (8, 16), (11, 16) and (1, 14) along the
+north edge among the macros, (12, 13), (12, 15) and (12, 16) at the north
+arm's edge beside the notch, and (23, 7), (23, 8), (24, 4), (24, 6),
+(24, 7) and (24, 8) at the east end of the south arm. An earlier count
+here gave 315 windows and 14 never drawn: it placed the files by via 2
+alone, and each file with no via by another layer, so five of these
+single-cell files were taken for the tiles (12, 13), (12, 15), (12, 16),
+(23, 8) and (24, 8).
 
 Against the README
 ------------------
