@@ -98,24 +98,33 @@ passed`` in 1,844 to 2,268 s, with 186,083 to 196,408 markers in the 14 or
 the notch, outside the L-shaped die area of the DEF, and hold no layout,
 so the first count's 138 unchecked windows counted those 96.
 
-A scratch count (not kept) places each of the 2,295 window files of the 27
-draws on a 25 x 17 grid of tiles from the south-west corner, by the centre
-of the box of its vias, which the draw cuts at the window's edge. 24 files
-hold no via, only one cell at the L's inner edge, halfway along a tile:
-(12, 11), (12, 13) to (12, 16) up the north arm's edge, and (15, 8),
-(20, 8), (23, 8) and (24, 8) along the south arm's. The draws of (12, 11),
-(12, 14), (15, 8) and (20, 8) that hold vias show what those tiles' windows
-hold, so we count these 24 files as windows of the notch beside the edge,
-not of the L. The 27 draws then cover 310 of the 329 windows of the L. The
-19 that no draw took are the tiles (column, row) (0, 16), (1, 16), (2, 16),
-(3, 16), (4, 16), (5, 16), (7, 16), (8, 16), (11, 16) and (1, 14) along the
-north edge among the macros, (12, 13), (12, 15) and (12, 16) at the north
-arm's edge beside the notch, and (23, 7), (23, 8), (24, 4), (24, 6),
-(24, 7) and (24, 8) at the east end of the south arm. An earlier count
-here gave 315 windows and 14 never drawn: it placed the files by via 2
-alone, and each file with no via by another layer, so five of these
-single-cell files were taken for the tiles (12, 13), (12, 15), (12, 16),
-(23, 8) and (24, 8).
+Eight more draws followed on 2026-12-25, seeds 27 to 34, four side by side
+on three cores each. Each ended ``PASS  drc  3 of 3 items passed`` in 2,159
+to 2,313 s, with 184,729 to 194,639 markers in the 14 or 15 rules that
+stock blocks break too.
+
+A scratch count (not kept) places each of the 2,975 window files of the 35
+draws (run 29's and seeds 1 to 34) on a 25 x 17 grid of tiles from the
+south-west corner, by the centre of the box of its vias, which the draw
+cuts at the window's edge. 29 files hold no via, only one cell at the L's
+inner edge, halfway along a tile: (12, 11), (12, 13) to (12, 16) up the
+north arm's edge, and (15, 8), (18, 8), (20, 8), (23, 8) and (24, 8) along
+the south arm's. The draws of (12, 11), (12, 13), (12, 14), (15, 8), (18, 8)
+and (20, 8) that hold vias show what those tiles' windows hold, so we count
+these 29 files as windows of the notch beside the edge, not of the L. The 35 draws then
+cover 311 of the 329 windows of the L; seeds 27 to 34 added one, (12, 13).
+The 18 that no draw took are the tiles (column, row) (0, 16), (1, 16),
+(2, 16), (3, 16), (4, 16), (5, 16), (7, 16), (8, 16), (11, 16) and (1, 14)
+along the north edge among the macros, (12, 15) and (12, 16) at the north
+arm's edge beside the notch, and (23, 7), (23, 8), (24, 4), (24, 6), (24, 7)
+and (24, 8) at the east end of the south arm. The draw is not even: in the
+same count the 7 windows drawn once hold a median of 8,295 via shapes, the
+27 drawn twelve times 23,748, so the windows never drawn are probably among
+the sparsest of the L; we have not counted their vias. An earlier count
+here gave 315 windows and 14 never drawn after 27 draws: it placed the
+files by via 2 alone, and each file with no via by another layer, so five
+of the single-cell files were taken for the tiles (12, 13), (12, 15),
+(12, 16), (23, 8) and (24, 8).
 
 Against the README
 ------------------

@@ -285,16 +285,18 @@ Open or not checked, as listed in `runs/run20_power.rst`,
 - DRC ran on 85 of the 425 windows that the command draws (the fill step
   checks the gate-pitch fault over the whole die). 96 of the 425 lie in
   the notch, outside the L-shaped die, and hold no layout. On release
-  1.3's layout, 26 more draws of the sign-off's DRC
-  (`--only drc --seed 1` to `26`, on run 29's build) passed, each on 85
-  windows; with run 29's draw they cover 310 of the 329 windows of the L
-  (a scratch count by the box of each window's vias, not kept; the 24
+  1.3's layout, 34 more draws of the sign-off's DRC
+  (`--only drc --seed 1` to `34`, on run 29's build) passed, each on 85
+  windows; with run 29's draw they cover 311 of the 329 windows of the L
+  (a scratch count by the box of each window's vias, not kept; the 29
   window files with a single edge cell and no via are counted as the
-  notch's). The 19 never checked lie along the north edge among the macros
-  (10), at the north arm's edge beside the notch (3) and at the east end
-  of the south arm (6); `runs/run29_release.rst` names them. Earlier
-  counts here gave 138 unchecked windows, which counted the notch, and
-  then 14, which took five single-cell files for windows of the L.
+  notch's). The 18 never checked lie along the north edge among the macros
+  (10), at the north arm's edge beside the notch (2) and at the east end
+  of the south arm (6); `runs/run29_release.rst` names them. The draw
+  favours windows with more layout, and the last eight draws added one
+  window. Earlier counts here gave 138 unchecked windows, which counted
+  the notch, and then 14, which took five single-cell files for windows
+  of the L.
 - The command's equivalence check rests 2,148 of 49,618 compare points on
   random cycles (our own `make equivalence` proves the placed netlist).
 - Capture mode and fault coverage are not tested, the bump map is an
