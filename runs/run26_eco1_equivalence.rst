@@ -59,7 +59,10 @@ Why the sign-off's check leaves them undecided
   without an answer; a second copy with the sweep's progress
   printed found candidate pairs for 1.83% of the nodes and finished no
   sweep in 79 minutes. A higher ``patience`` would therefore not have
-  decided them within a run.
+  decided them within a run. Run 31 ran the same command line on run 30's
+  problem to its end: after 3 h 40 min it had proved 13 of the 98 and left
+  85 undecided at its conflict limits (``run31_equivalence_by_hand``), so
+  no ``patience`` decides them.
 - The synthesis redraws the four multipliers on any change of the logic,
   not on a change of text alone. Trial syntheses of copies of the RTL, at
   the flow's thread count, compared by the cells in the fan-in cones of

@@ -182,3 +182,8 @@ f084916, whose stage inputs are those of release 1.3: SIGNOFF PASS for the
 1.2 base and SIGNOFF OPEN for ECO 1 on its ``tool:`` row alone, every own
 check passing and ``runs/signoff.csv`` written again unchanged
 (``run30_make_signoff``).
+Run 31 gave the remaining problem of run 30's sign-off equivalence check
+to the check's own command line by hand, with no time limit: it ended
+after 3 h 40 min with 85 of the 98 registers still undecided at its
+conflict limits, so no ``patience`` lets the check decide them
+(``run31_equivalence_by_hand``).

@@ -82,8 +82,9 @@ ECO 1 passes every target above but the sign-off's equivalence check,
 which leaves the 98 registers of the four tolerance multipliers undecided,
 so its sign-off ends with SIGNOFF OPEN (SIGNOFF FAIL under the release
 bars) and release 1.3 is not signed off (see Status). The pending row
-starts with `tool:`: the sign-off's solver had not decided them after 100
-minutes by hand, the synthesis redraws the multipliers on any change of
+starts with `tool:`: the sign-off's own last step, run by hand to its end
+with no time limit, left 85 of them undecided after 3 h 40 min (run 31,
+`runs/run31_equivalence_by_hand.rst`), the synthesis redraws the multipliers on any change of
 the logic, and our own equivalence check (`make eco1-equivalence`, which
 `make signoff` runs) proves what the item claims
 (`runs/run26_eco1_equivalence.rst`). Run 28 tried the sign-off's check
@@ -203,8 +204,9 @@ equivalence check leaves the 98 registers of the four tolerance
 multipliers undecided against the resynthesis (the
 pending row `tenorite_cpf-eco1:equiv:registers`); every other check of
 ECO 1, its own, tree and power-table checks, and its targets above pass.
-The row starts with `tool:`: the sign-off's solver had not decided those
-registers after 100 minutes by hand, the synthesis redraws the multipliers
+The row starts with `tool:`: the sign-off's own last step, run by hand to
+its end with no time limit, left 85 of those registers undecided at its
+conflict limits after 3 h 40 min (run 31), the synthesis redraws the multipliers
 on any change of the logic, and our own equivalence check, which stands in
 for the item, proves the ECO's final netlist equal to the resynthesis and
 the resynthesis equal to the patched RTL (run 26 with `test_mode` held low
