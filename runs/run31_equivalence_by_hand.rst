@@ -37,7 +37,10 @@ Result
   (``SAT calls = 628:  P = 30 ... D = 0 ... F = 598``; ``fail = 11925.59
   sec ( 99.30 %)``, from the second copy).
 - Of the 98 outputs still open, 13 became constant (proved) and 85 stayed
-  open in the rest file (20,728 AND nodes). No counterexample was found
+  open in the rest file (20,728 AND nodes). The SAT solver then tried
+  each of the 85 and stopped every call at the limit (``Undef calls 85
+  (100.00 %)   Ave conf =  50001.8   Time =  1129.57 sec``, from the
+  second copy). No counterexample was found
   (``abc.cases`` holds only ``# DONE``).
 
 What it shows

@@ -111,7 +111,9 @@ passing, both final DEFs byte for byte run 29's and `runs/signoff.csv`
 written again unchanged (`runs/run30_make_signoff.rst`); run 27 had made
 the same run on the first cut.
 CI (`.ci/run`, empty `HOME`) passed on commit f084916, release 1.3 with
-documents added, in 12 min 52 s on twelve cores after run 30.
+documents added, in 12 min 52 s on twelve cores after run 30, and on
+commit ce1eb8d (documents and the pending row's reason changed since) in
+13 min 5 s.
 
 ## Targets and results
 
