@@ -1,5 +1,6 @@
 include = ["signoff/tenorite_cpf.limits.toml", "signoff/tenorite_cpf.common.toml"]
-design = "design.json"
+# The bench copy with the test patches (make bench-source).
+design = "build/bench/source/design.json"
 patience = 3
 
 [files]
