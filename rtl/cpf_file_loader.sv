@@ -133,6 +133,14 @@ module cpf_file_loader (
     logic [3:0] issue_entry;
     logic       issue_epoch;
 
+    // SLOT RELEASE
+    // The release waits with the issue register through a stall: the writer reopens the slot in the cycle in
+    // which the event's last bank read is performed, so no word of a later event is written at an address that
+    // a held read has still to read.
+    logic release_held;
+
+    assign slot_release = release_held && !stall;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             loading      <= 1'b0;
@@ -141,10 +149,12 @@ module cpf_file_loader (
             pending      <= '0;
             post_epoch   <= 1'b0;
             issue_valid  <= 1'b0;
-            slot_release <= 1'b0;
+            release_held <= 1'b0;
             record_post  <= 1'b0;
         end else begin
-            slot_release <= 1'b0;
+            if (slot_release) begin
+                release_held <= 1'b0;
+            end
             record_post  <= 1'b0;
             if (event_start) begin
                 loading      <= 1'b1;
@@ -156,7 +166,7 @@ module cpf_file_loader (
             end
             if (finish_empty) begin
                 loading      <= 1'b0;
-                slot_release <= 1'b1;
+                release_held <= 1'b1;
                 record_post  <= 1'b1;
                 post_epoch   <= !post_epoch;
             end
@@ -171,7 +181,7 @@ module cpf_file_loader (
                 reading <= 1'b0;
                 if (pending == '0) begin
                     loading      <= 1'b0;
-                    slot_release <= 1'b1;
+                    release_held <= 1'b1;
                 end
             end
         end
@@ -231,6 +241,8 @@ module cpf_file_loader (
         end
     end
 
+    // Both conditions need a cycle without a stall, in which a waiting release is performed, so the index holds
+    // while a release waits.
     always_ff @(posedge clk) begin
         if (finish_empty || (!stall && last_read)) begin
             slot_release_index <= event_start ? start_slot : event_slot;

@@ -2,6 +2,7 @@
 module cpf_reg_block (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        port_rst_n,     // the register port's reset pin, synchronized into clk
     input  logic        scan_en,
 
     input  logic        request_pending,
@@ -36,11 +37,14 @@ module cpf_reg_block (
 
     // ACCESS
     // The acknowledge and read data are kept through a core reset, so that an acknowledged
-    // request completes. The access itself waits for the end of the reset.
+    // request completes. The access itself waits for the end of the core reset. It is also held off
+    // while the port's reset pin is low, which lasts until the port's reset has cleared the pending
+    // flag and the cleared flag has crossed, so that a request left in the port's flops at power-up
+    // is never performed.
     logic access;
     logic write_access;
 
-    assign access       = pending_synced && !core_ack && rst_n;
+    assign access       = pending_synced && !core_ack && rst_n && port_rst_n;
     assign write_access = access && request_write;
 
     always_ff @(posedge clk) begin

@@ -55,6 +55,16 @@ module tenorite_cpf #(
         .reset_n     (port_rst_n)
     );
 
+    // The port's reset pin also enters clk, where it holds off the core's register access.
+    logic port_rst_core_n;
+
+    cpf_reset_sync u_core_port_reset (
+        .clk         (clk),
+        .reset_pin_n (cfg_rst_n),
+        .test_mode   (test_mode),
+        .reset_n     (port_rst_core_n)
+    );
+
     // SIGNALS
     logic                  stall;
     logic                  writer_ready;
@@ -540,6 +550,7 @@ module tenorite_cpf #(
     cpf_reg_block u_registers (
         .clk               (clk),
         .rst_n             (core_rst_n),
+        .port_rst_n        (port_rst_core_n),
         .scan_en           (scan_en),
         .request_pending   (request_pending),
         .request_write     (request_write),
