@@ -67,6 +67,7 @@ set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[7]}]
 # RESET CROSSINGS
 set core_reset_first [get_pins -hierarchical {*u_core_reset*u_sync*stage1*/D}]
 set register_reset_first [get_pins -hierarchical {*u_port_reset*u_sync*stage1*/D}]
+set access_reset_first [get_pins -hierarchical {*u_access_reset*u_sync*stage1*/D}]
 # rst_n is asynchronous to clk. Its only functional path ends at the first synchronizer stage, and one core period bounds that wire.
 # The bound counts from the pin's input delay, which is the test budget of the mode, so the budget is added to it.
 set_max_delay [expr {$test_port_budget + 1000}] -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_first
@@ -76,6 +77,10 @@ set_false_path -hold -from [get_ports rst_n] -to $core_reset_first
 set_max_delay [expr {$test_port_budget + 1000}] -ignore_clock_latency -from [get_ports cfg_rst_n] -to $register_reset_first
 # No hold check at the first stage of the cfg_rst_n synchronizer, as for rst_n.
 set_false_path -hold -from [get_ports cfg_rst_n] -to $register_reset_first
+# cfg_rst_n also enters clk through a synchronizer of its own, which holds off the core's register access, bounded like rst_n.
+set_max_delay [expr {$test_port_budget + 1000}] -ignore_clock_latency -from [get_ports cfg_rst_n] -to $access_reset_first
+# No hold check at the first stage of that synchronizer, as for rst_n.
+set_false_path -hold -from [get_ports cfg_rst_n] -to $access_reset_first
 
 # REGISTER PORT CROSSINGS
 set request_pending [get_cells -hierarchical {*u_port.request_pending*}]
@@ -88,15 +93,15 @@ set read_held [get_cells -hierarchical {*u_registers.core_rdata*}]
 set_max_delay 1000 -ignore_clock_latency -from $request_pending -to $request_first
 # No hold check on the asynchronous pending flag.
 set_false_path -hold -from $request_pending -to $request_first
-# Address, write flag and data are held on cfg_clk from before the pending flag rises until the acknowledge returns, so the core samples them stable. They must still arrive within the two core cycles of the synchronizer.
-set_max_delay 2000 -ignore_clock_latency -from $request_held -to [get_clocks clk]
+# Address, write flag and data load on the cfg_clk edge that raises the pending flag and hold until the acknowledge returns. The core takes them two clk cycles after the edge at which the flag's first synchronizer stage takes the flag, so their 1.5 ns bound from the same launch leaves 0.5 ns for clock skew between that stage and the registers that take them.
+set_max_delay 1500 -ignore_clock_latency -from $request_held -to [get_clocks clk]
 # The held request fields do not change while the core reads them, so hold is no concern.
 set_false_path -hold -from $request_held -to [get_clocks clk]
 # The acknowledge level returns to cfg_clk through a two-flop synchronizer, bounded like the pending flag.
 set_max_delay 1000 -ignore_clock_latency -from $acknowledge -to $acknowledge_first
 # No hold check on the asynchronous acknowledge level.
 set_false_path -hold -from $acknowledge -to $acknowledge_first
-# Read data are held on clk from before the acknowledge rises until the request falls, so cfg_clk samples them stable within the synchronizer's two cycles.
+# Read data load on the clk edge that raises the acknowledge and hold until the request falls. The port takes them two cfg_clk cycles after the edge at which the acknowledge's first synchronizer stage takes it, so the 2 ns bound from the same launch leaves 14 ns.
 set_max_delay 2000 -ignore_clock_latency -from $read_held -to [get_clocks cfg_clk]
 # The held read data do not change while cfg_clk reads them, so hold is no concern.
 set_false_path -hold -from $read_held -to [get_clocks cfg_clk]

@@ -58,7 +58,7 @@ module tenorite_cpf #(
     // The port's reset pin also enters clk, where it holds off the core's register access.
     logic port_rst_core_n;
 
-    cpf_reset_sync u_core_port_reset (
+    cpf_reset_sync u_access_reset (
         .clk         (clk),
         .reset_pin_n (cfg_rst_n),
         .test_mode   (test_mode),
