@@ -99,8 +99,8 @@ test has not landed yet says so.
        resolution, and code 0 has no radius.
      - high
      - The radius is ``2^26 / |curv|`` with code 0 taken as 1, kept as a
-       16-bit mantissa and a shift, so every code has a radius from 4096 to
-       2^26 with 14 to 15 significant bits. Centres, separations and squares
+       16-bit mantissa and a shift, so every code has a radius from 4095 to
+       67,092,480 with 14 to 15 significant bits. Centres, separations and squares
        are 28, 29 and 58 bits wide.
      - Lane unit test against the model with curvature codes 0, 1, -1 and
        -16384, and every bench run.

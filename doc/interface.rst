@@ -46,7 +46,8 @@ Streams
 cycle in which both are high, the sender holds the word and ``valid`` until
 it moves, and ``ready`` may change in any cycle. The track and vertex streams
 are independent; the block pairs the n-th track event with the n-th vertex
-list.
+list. The block buffers four track events and two vertex lists. A source must
+never wait for one stream's words to be taken before it offers the other's.
 
 - An event with no tracks is one word with ``trk_sector = 7`` and ``trk_eoe``.
 - An event with no vertex is one word with ``vtx_z = -2048`` and ``vtx_last``.
@@ -63,26 +64,35 @@ The port uses a four-phase handshake on ``cfg_clk``. The requester raises
 block raises ``reg_ack`` (with ``reg_rdata`` valid on a read), the requester
 lowers ``reg_req``, and the block lowers ``reg_ack``. The requester may
 change address and data only while ``reg_req`` and ``reg_ack`` are both low.
-A request costs about 6 ``cfg_clk`` cycles from ``reg_req`` to ``reg_ack``.
+
+The block accepts a request at the first ``cfg_clk`` rising edge at which
+``reg_req`` is high, ``reg_ack`` is low and the core's acknowledge of the last
+request has returned low. ``reg_ack`` rises at the third rising edge after the
+accepting one, so a requester that raises ``reg_req`` after one edge sees
+``reg_ack`` at the fourth edge after it. It waits longer only while the core
+is in reset or ``cfg_rst_n`` is low, and after a port reset until the core's
+acknowledge of a request cut short by it has returned low. ``reg_ack`` falls
+at the first rising edge at which ``reg_req`` is low, and no earlier than the
+third edge after it rose.
 
 The block captures the request into ``cfg_clk`` registers when it accepts it,
 so the core works on the captured copy and never on the pins. Registers have
 no read side effects. Addresses are word addresses.
 
-=======  ==========  ====  ========  ==============================================
-Address  Name        Mode  Reset     Contents
-=======  ==========  ====  ========  ==============================================
-0x0000   ID          RO    43504601  block identifier
-0x0001   CTRL        RW    0         bit 0 ACCEPT_ALL: every pair with D2 != 0 passes the tangency test
-0x0002   TANG_TOL    RW    64        bits 15:0, tangency tolerance, position LSB
-0x0003   Z_WINDOW    RW    32        bits 11:0, vertex match window, z LSB
-0x0004   MISS_MAX    RW    256       bits 15:0, largest transverse miss distance, position LSB
-0x0005   EVENTS      RWC   0         trailers written since the core reset or the last clear
-0x0006   CANDS       RWC   0         candidate words written since the core reset or the last clear
-0x0007   TRK_DROPS   RWC   0         track words dropped since the core reset or the last clear
-0x0008   VTX_DROPS   RWC   0         vertex words dropped since the core reset or the last clear
-0x0009   SCRATCH     RW    0         32-bit scratch register
-=======  ==========  ====  ========  ==============================================
+=======  ==========  ====  ==========  ==============================================
+Address  Name        Mode  Reset       Contents
+=======  ==========  ====  ==========  ==============================================
+0x0000   ID          RO    0x43504601  block identifier
+0x0001   CTRL        RW    0           bit 0 ACCEPT_ALL: every pair with D2 != 0 passes the tangency test
+0x0002   TANG_TOL    RW    64          bits 15:0, tangency tolerance, unsigned, position LSB
+0x0003   Z_WINDOW    RW    32          bits 11:0, vertex match window, unsigned, z LSB
+0x0004   MISS_MAX    RW    256         bits 15:0, largest transverse miss distance, unsigned, position LSB
+0x0005   EVENTS      RWC   0           trailers written into the candidate buffer since the core reset or the last clear
+0x0006   CANDS       RWC   0           candidate words written into the candidate buffer since the core reset or the last clear
+0x0007   TRK_DROPS   RWC   0           track words dropped since the core reset or the last clear
+0x0008   VTX_DROPS   RWC   0           vertex words dropped since the core reset or the last clear
+0x0009   SCRATCH     RW    0           32-bit scratch register
+=======  ==========  ====  ==========  ==============================================
 
 This is the register map of release 1.3. Mode RWC marks the statistics
 counters, which read as counters and are cleared by a write of any data; in
@@ -96,8 +106,10 @@ A clear is performed at the ``clk`` rising edge at which the core takes the
 write, the edge that also sets its acknowledge. That is the third ``clk``
 rising edge after the ``cfg_clk`` edge that accepts the request, the two
 stages of the pending flag's synchronizer and the access itself, so it can
-fall one cycle later in silicon. An increment at that same edge is kept: a
-clear that meets an increment leaves the counter at 1. At the ports this
+fall one cycle later in silicon. A dropped track or vertex word is counted at
+the second ``clk`` rising edge after the edge that accepts it. An increment at
+the clear's edge is kept: a clear that meets an increment leaves the counter
+at 1. At the ports this
 reads as follows. Events counted before ``reg_req`` rises are cleared, events
 counted after ``reg_ack`` rises are kept, and those in between may be either.
 A read that follows the clear's acknowledge returns the events counted since
@@ -124,7 +136,11 @@ Resets
 ``rst_n`` resets the core domain and ``cfg_rst_n`` the register port's
 ``cfg_clk`` logic. Each is asynchronous at the pin, passes a two-flop
 synchronizer and then acts synchronously. The domains can be reset
-separately or together, in any order.
+separately or together, in any order, except at power-up: there
+``cfg_rst_n`` must fall no later than ``rst_n`` rises, because until the port
+reset has cleared the port's flops they can hold a request that was never
+made. ``cfg_clk`` must run during the port reset and while a request is
+outstanding. At other times it may stop.
 
 Core reset (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -135,9 +151,9 @@ Core reset (``rst_n``)
 - It clears the writer's slots and counts, the vertex table, the event
   counter, the file's loaded state, the scheduler, every lane's valid bits,
   the lane FIFOs, the pointing unit, the candidate buffer's pointers and
-  skid register, the stall, the cut registers (to their reset values) and
-  the statistics counters. The contents of the macros are not cleared and
-  are never read before they are written again.
+  skid register, the stall, the cut registers (to their reset values), the
+  statistics counters and ``SCRATCH`` (to 0). The contents of the macros are
+  not cleared and are never read before they are written again.
 - The synchronized reset takes effect at the second ``clk`` rising edge after
   ``rst_n`` falls and ends at the second after it rises. While it is in
   effect, ``trk_ready``, ``vtx_ready`` and ``cand_valid`` are low, so no word
@@ -149,7 +165,7 @@ Core reset (``rst_n``)
   (the first track word and the first vertex word after the reset begin a new
   event), and the consumer must discard any partial event it received.
 - A register request waits without ``reg_ack`` while the core is in reset
-  and is performed once the core is out of reset. A request that the core
+  and is performed once the core is out of reset and ``cfg_rst_n`` is high. A request that the core
   had already acknowledged before the reset completes normally: the core's
   acknowledge and read-data registers are not cleared by the core reset, so
   ``reg_ack`` rises with the read value or after the write. A write performed
@@ -166,15 +182,22 @@ Register port reset (``cfg_rst_n``)
   is finished on unchanged values without any effect on the port. Whether such
   a write is applied is free.
 - After it ends, a new request is accepted only once the core's acknowledge
-  has returned low, so two requests never overlap in the core.
+  has returned low, so two requests never overlap in the core. A ``reg_req``
+  that stays high through the port reset is then accepted as a new request,
+  so a write or a clear can act twice.
 - It does not touch the core: events, candidates and cut registers continue.
+  The core takes no register access from the port while ``cfg_rst_n`` is low,
+  from the second ``clk`` rising edge after it falls to the second after it
+  rises.
 
 Test mode
 ~~~~~~~~~
 
-With ``test_mode`` high both synchronizers pass their pins straight through,
-so the tester controls reset. ``scan_en`` enables every clock gate and
-selects the scan path of every flip-flop.
+With ``test_mode`` high the synchronizers pass their pins straight through,
+so the tester controls reset. ``trk_ready``, ``vtx_ready`` and ``cand_valid``
+are then low while ``rst_n`` is low, and ``reg_ack`` while ``cfg_rst_n`` is
+low. ``scan_en`` enables every clock gate and selects the scan path of every
+flip-flop.
 
 Collisions
 ----------
@@ -193,6 +216,9 @@ Core reset while a clear is in flight            the counter reads 0 after the r
 Register reset while a clear is in flight        no reg_ack; the clear is performed if the core takes it
                                                  before the pending flag falls (order free)
 Both resets while a clear is in flight           no reg_ack; the counter reads 0 after the resets
+Both resets while a write is in flight           no reg_ack; the register reads its reset value after the
+                                                 resets if cfg_rst_n falls before rst_n rises, else the
+                                                 write may be applied after the core reset (order free)
 Read after a clear's reg_ack                     the increments counted since the clear
 Core reset during a register request             request waits, then is performed after the reset
 Core reset after the core acknowledged           request completes with its data; the write is then cleared

@@ -57,8 +57,8 @@ type       45     0
 nonpoint   44     1 when the photon matches no vertex or misses the beamline
 vertex     43:41  index of the first matching vertex, 0 when none
 sector     40:38  phi sector 0 to 5
-pos_rank   37:34  arrival rank, from 0, of the positive track among the sector's stored ones
-neg_rank   33:30  arrival rank, from 0, of the negative track among the sector's stored ones
+pos_rank   37:34  arrival rank, from 0, among the sector's stored positive tracks
+neg_rank   33:30  arrival rank, from 0, among the sector's stored negative tracks
 zconv      29:18  z of the conversion, z LSB, ``sat(rnd(zsum, 1), 12)``
 xconv      17:9   x of the conversion, ``sat(rnd(xs, 9), 9)``, LSB 512 position LSBs
 yconv      8:0    y of the conversion, ``sat(rnd(ys, 9), 9)``
@@ -95,8 +95,9 @@ Radius
 ~~~~~~
 
 The radius is ``R = 2^26 / |curv|`` position LSBs, with ``|curv| = 0``
-taken as 1. Every legal code therefore has a radius from 4096 (code -16384)
-to 2^26 (codes 0, 1 and -1), with 14 to 15 significant bits, which covers the
+taken as 1. By the integer steps below, every legal code has a radius from
+4095 (code -16384) to 67,092,480 (codes 0, 1 and -1), with 14 to 15
+significant bits, which covers the
 high-momentum tracks that an 18-bit radius would lose. The reciprocal comes
 from a normalised mantissa, a seed table and one Newton step:
 
