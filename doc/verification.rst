@@ -6,9 +6,10 @@ the RTL and on both netlists, measures coverage and mutants, proves
 equivalence, times every mode at both corners and checks the layout and the
 decks. A few short checks of our own cover what it does not: the scan chains
 are traced and shifted in simulation, both resets are released from an
-unknown state, and the SLVT share is counted. Outline, utilization, pin sides,
-macro orientation, keep-outs and routing layers are held by the floorplan
-check (``make check``).
+unknown state and from a register request left in the port at power-up, and
+the SLVT share is counted. Outline, utilization, pin sides, macro
+orientation, keep-outs and routing layers are held by the floorplan check
+(``make check``).
 
 ``make own-checks`` runs our checks on one layout, prints one PASS or FAIL
 line with its figure for each, and fails when any of them fails. A check that
@@ -26,17 +27,20 @@ Variable            Default                          Use
 ==================  ===============================  ======================================
 
 Each check also has a target of its own (``check-scan-chains``,
-``check-scan-shift``, ``check-reset-x``, ``check-reset-x-netlist`` and
-``check-slvt``). Runs and logs go to ``build/checks``. On the placed design
-all five took 16 s together on two cores.
+``check-scan-shift``, ``check-reset-x``, ``check-reset-x-netlist``,
+``check-powerup-request`` and ``check-slvt``). Runs and logs go to
+``build/checks``. On the placed design the five checks other than
+``powerup_request`` took 16 s together on two cores; ``powerup_request``
+runs on the RTL in about 3 s.
 
 ==================  ======  ==============================================================
 Check               Result  Figure on the placed design
 ==================  ======  ==============================================================
 scan_chains         PASS    lengths 2300 (chains 0 to 5), 2297, 87; 16,184 of 16,184 flops
 scan_shift          PASS    2,051 bits through 16,184 flops, none wrong
-reset_x_rtl         PASS    244 clk and 28 cfg_clk samples, no unknown output
-reset_x_netlist     PASS    the same on the placed netlist (and on the synthesized one)
+reset_x_rtl         PASS    1508 clk and 186 cfg_clk samples, no unknown output, 21 reads right
+reset_x_netlist     PASS    the same on the synthesized netlist
+powerup_request     PASS    19 power-ups and 6 core resets under a request, 250 reads right (RTL)
 slvt_share          PASS    10.6% (9,483 of 89,601 standard cells)
 ==================  ======  ==============================================================
 
@@ -93,18 +97,24 @@ Reset from an unknown state
 ``tests/reset_x/reset_x_tb.sv`` starts with every register unknown and holds
 ``rst_n`` low for 8 ``clk`` cycles and ``cfg_rst_n`` for 4 ``cfg_clk``
 cycles, the minimum lengths of Tenorite-CPF interface, section Resets. Both
-start at time zero. It then sends an empty event (one track word with
+start at time zero. It then reads every register of the map and compares
+it with its reset value, sends an empty event (one track word with
 ``trk_sector`` = 7 and ``trk_eoe``, one vertex word with ``vtx_z`` = -2048
-and ``vtx_last``), reads ``ID``, and writes and reads ``SCRATCH``. From the
-release of each pin on, the testbench checks these outputs:
+and ``vtx_last``), and writes and reads ``SCRATCH``. Last, it raises a write
+of 0x1234 to ``TANG_TOL`` as both pins fall together, lowers ``reg_req``
+before the port leaves reset, and reads every register again: the write
+reaches the core in reset and must not be performed after it (Tenorite-CPF
+interface, sections Resets and Collisions).
+From the release of each pin on, the testbench checks these outputs:
 
 - ``trk_ready``, ``vtx_ready`` and ``cand_valid`` are known in every ``clk``
   cycle, and ``cand_data`` is known whenever ``cand_valid`` is high,
-- ``reg_ack`` is known in every ``cfg_clk`` cycle, and ``reg_rdata`` is known
-  whenever ``reg_ack`` is high for a read.
+- ``reg_ack`` is known in every ``cfg_clk`` cycle, high only for a request,
+  and ``reg_rdata`` is known whenever ``reg_ack`` is high for a read.
 
-The test also fails unless a candidate word and both reads have completed
-within 4,000 ``clk`` cycles. It runs on the RTL (``reset_x_rtl``) and on the
+The test also fails on a read that is unknown or differs from the value
+expected, and unless a candidate word and all 21 reads have completed within
+4,000 ``clk`` cycles. It runs on the RTL (``reset_x_rtl``) and on the
 netlist with the cell models above (``reset_x_netlist``). The synthesized
 netlist passed as well. With the check started at time zero, the placed
 netlist showed all three stream outputs unknown, as expected before the
@@ -113,13 +123,57 @@ synchronizer has filled, so the netlist does start from X.
 It was seen to fail on a copy of the RTL in which ``cfg_rst_n`` no longer
 clears ``reg_ack`` in ``cpf_reg_port``. ``reg_ack`` was unknown from the
 first ``cfg_clk`` cycle after reset on (497 samples), and no read completed.
+The RTL of commit 00f765b performed a request left in the port's flops once
+the core reset ended. On a synthesis of it the netlist run read ``CTRL``,
+``TANG_TOL``, ``Z_WINDOW``, ``MISS_MAX`` and ``SCRATCH`` partly unknown after
+the first release, and both runs read 0x1234 from ``TANG_TOL`` after the
+write. The first read-back cannot fail on the RTL: the unknown pending flag
+never takes the RTL's ``if`` to the write.
 
-The test releases both resets together from one start. Resets alone, in
-mid-traffic and from random states are covered by the testbench's reset
-runs. Only whether an output is known is checked here, not its value, and
-``scan_out`` is not watched. What counts as unknown follows the simulator's
-four-state rules, which can be optimistic on the RTL's ``if`` and ``case``
-and pessimistic on a netlist.
+The test releases both resets together, from one start and once more under
+a write. Resets alone, in mid-traffic and from random states are covered by
+the testbench's reset runs. Of the outputs only ``reg_rdata`` and ``reg_ack``
+are checked for their values, and ``scan_out`` is not watched. What counts as
+unknown follows the simulator's four-state rules, which can be optimistic on
+the RTL's ``if`` and ``case`` and pessimistic on a netlist.
+
+Power-up register request
+-------------------------
+
+``tests/reset_x/powerup_request_tb.sv`` puts an unacknowledged write of
+0x1234 to ``TANG_TOL`` into the port's flops by hierarchical name, so it runs
+on the RTL only. In the first trial both pins are low from time zero and
+every other register is unknown. Each later trial deposits the write again,
+with random values in the pending flag's and the core reset's synchronizers
+(the port's reset synchronizer holds 1, the worst case), and then holds the
+pins low for their minimum lengths in one of three orders: both falling
+together, ``cfg_rst_n`` falling up to 8 ns after ``rst_n`` (once exactly as
+``rst_n`` rises), and ``cfg_rst_n`` falling first, up to 48 ns before
+``rst_n``. Every register must then read its reset value, and ``reg_ack``
+must stay low from the third ``cfg_clk`` edge of the port reset on.
+
+A fourth kind of trial resets the core alone under a request: a write to
+``TANG_TOL`` is raised less than 3 ns before ``rst_n`` falls, so it reaches
+the core in reset, and ``rst_n`` is held low for 8 to 16 ns. ``reg_ack`` must
+stay low while ``rst_n`` is low, the write must be performed after the
+reset, and ``CTRL``, ``MISS_MAX`` and ``SCRATCH``, written before it, must
+read their reset values.
+
+Before each trial both clocks skip a random part of a period, so the phase
+of the pins against each clock and of the clocks against each other changes
+from trial to trial. Clock edges fall on odd picoseconds and pin changes on
+even ones, so no pin moves at an edge. ``POWERUP_SEED`` (default 1) seeds the
+draw; each run makes six trials of each kind.
+
+On the RTL of commit 00f765b the test failed with 10 of 250 reads wrong
+(seed 1): ``TANG_TOL`` read 0x1234 after the power-up at time zero, after
+five of the six trials of both pins together and after four of the six of
+``cfg_rst_n`` later. A trial passes there when the random synchronizers let
+the core take the write before its reset, which then clears it; with
+``cfg_rst_n`` first, the port mostly drops the write before the core reset
+ends. The mended RTL passed with seeds 1 to 8. A copy of the mended RTL
+whose core takes a request during its reset failed every core reset trial,
+``TANG_TOL`` reading 64 where the write was expected.
 
 SLVT share
 ----------

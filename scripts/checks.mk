@@ -32,11 +32,11 @@ define verdict
 	else echo "FAIL $(1): exit $$status without a verdict (see $(2))"; exit 1; fi
 endef
 
-.PHONY: own-checks check-scan-chains check-scan-shift check-reset-x check-reset-x-netlist check-slvt
+.PHONY: own-checks check-scan-chains check-scan-shift check-reset-x check-reset-x-netlist check-powerup-request check-slvt
 
 own-checks:
 	@status=0; \
-	for check in scan-chains scan-shift reset-x reset-x-netlist slvt; do \
+	for check in scan-chains scan-shift reset-x reset-x-netlist powerup-request slvt; do \
 	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -s check-$$check || status=1; \
 	done; \
 	exit $$status
@@ -74,6 +74,16 @@ check-reset-x-netlist: $(CHECKS_DIR)/cells.v
 	@printf '%s\n' $(CELL_MODELS) $(CHECKS_NETLIST) tests/reset_x/reset_x_tb.sv > $(RESET_X_DIR)/netlist/files.f
 	@timeout $(CHECK_TIMEOUT) $(call check_simulation,reset_x_tb,$(RESET_X_DIR)/netlist,+name=reset_x_netlist); \
 	    $(call verdict,reset_x_netlist,$(RESET_X_DIR)/netlist/run.log)
+
+# The power-up state is put into the port's flops by name, so this one runs on the RTL only.
+POWERUP_SEED ?= 1
+
+check-powerup-request:
+	@mkdir -p $(RESET_X_DIR)/powerup
+	@printf '%s\n' $(RESET_X_RTL) sim/fakeregfile_64x64.v sim/fakeregfile_32x46.v tb/models/icg_asap7.sv \
+	    tests/reset_x/powerup_request_tb.sv > $(RESET_X_DIR)/powerup/files.f
+	@timeout $(CHECK_TIMEOUT) $(call check_simulation,powerup_request_tb,$(RESET_X_DIR)/powerup,+seed=$(POWERUP_SEED)); \
+	    $(call verdict,powerup_request,$(RESET_X_DIR)/powerup/run.log)
 
 # VT MIX
 check-slvt:

@@ -400,7 +400,7 @@ block off.
 | `make route` | clock tree with scan chains by clock leaf, global and detailed routing |
 | `make eco` | the last hold repair on the routed layout, then the fill with its gate-pitch check |
 | `make handoff` | final layout, GDS and every hand-off view under `build/flow/final/` (1.2) and `build/eco1/flow/final/` (1.3), each read back by its consumer (also `make final`, `make views` for 1.2 alone) |
-| `make own-checks` | scan chains and shift, X after reset, SLVT share |
+| `make own-checks` | scan chains and shift, X and register values after reset, a register request left in the port at power-up (RTL), SLVT share |
 | `make tree-checks` | clock latency by branch and skew over every `clk` pin at SS and FF (at most 35 ps at SS), hold cells by the pin class they end on |
 | `make power-table` | workload power at TT by unit and by cell class from the sign-off's instance table and the final netlist; fails above 2% unattributed (`POWER_TABLE_BEFORE="TABLE NETLIST"` compares two runs) |
 | `make port-timing` | worst slack by port group, mode and corner in the flow, the timing models, the hand-off constraints and a sign-off run (`PORT_SIGNOFF`), side by side; fails beyond `PORT_TOLERANCE` (1 ps) |
