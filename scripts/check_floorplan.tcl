@@ -231,7 +231,8 @@ proc clock_source {net} {
     foreach bterm [$net getBTerms] { return [$bterm getName] }
     return ""
 }
-# The next scan input or scan output behind a net, through buffers and inverters that repair may have added.
+# The next scan input or scan output behind a net, through buffers and inverters that repair may have added, clock
+# inverters among them.
 proc next_link {net} {
     set front [list $net]
     for {set depth 0} {$depth < 12 && [llength $front]} {incr depth} {
@@ -245,7 +246,7 @@ proc next_link {net} {
                 set inst [$iterm getInst]
                 set master [[$inst getMaster] getName]
                 if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} { return [list flop $inst] }
-                if {[regexp {^(BUF|INV|HB)} $master]} {
+                if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
                     foreach output [$inst getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend later [$output getNet] }
                     }
