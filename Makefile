@@ -14,19 +14,23 @@ all: place check
 
 # BENCH
 # The released testbench and cases stay as they are. The bench that the sign-off runs is a copy under build/, with
-# the test patches applied in order: the statistics counters' clears of release 1.3.
+# the test patches applied in order: the statistics counters' clears of release 1.3, then the writer's slot release
+# under a stall. The second extends the allpass_stall run, since a bench may have twelve runs at most, and its cases
+# are written into the copy by their generator from the model.
 BENCH_COPY := build/bench
-BENCH_PATCHES := eco/eco1/tests.patch
+BENCH_PATCHES := eco/eco1/tests.patch tests/bench/slot_release.patch
 BENCH_RELEASED := $(RTL_FILES) $(wildcard tb/*.sv tb/models/* tests/cases/*) design.json
+BENCH_CASES := tests/bench/gen_slot_case.py model/cpf_model.py model/gen_cases.py
 
 $(BENCH_COPY)/stamp: FORCE
-	$(call stamp,bench,$(BENCH_PATCHES) $(BENCH_RELEASED) flow/eco_design.py)
+	$(call stamp,bench,$(BENCH_PATCHES) $(BENCH_RELEASED) $(BENCH_CASES) flow/eco_design.py)
 
-# The copy's design file names the copy's RTL, bench and cases.
+# The copy's design file names the copy's RTL, bench and cases; with the generated cases its runs read the copy's.
 $(BENCH_COPY)/source/design.json: $(BENCH_COPY)/stamp
 	rm -rf $(BENCH_COPY)/source && mkdir -p $(BENCH_COPY)/source/tests
 	cp -r rtl tb $(BENCH_COPY)/source/ && cp -r tests/cases $(BENCH_COPY)/source/tests/ && cp design.json $(BENCH_COPY)/source/
 	for patch in $(BENCH_PATCHES); do patch -d $(BENCH_COPY)/source -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 tests/bench/gen_slot_case.py $(BENCH_COPY)/source/tests/cases
 	python3 flow/eco_design.py $(BENCH_COPY)/source/design.json $(BENCH_COPY)/source
 
 bench-source: $(BENCH_COPY)/source/design.json
