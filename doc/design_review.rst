@@ -191,8 +191,8 @@ and the address decode held.
        enables and 128 counter inputs from ``cfg_clk`` registers, and must
        settle within about 2 ns of the capture.
      - medium
-     - None in the RTL. The held request fields are already bounded by a
-       2 ns maximum delay to every ``clk`` endpoint, which takes in the new
+     - None in the RTL. The held request fields are bounded by a 1.5 ns
+       maximum delay to every ``clk`` endpoint, which takes in the new
        enables and inputs, and they are declared a qualified crossing.
      - Sign-off timing, exceptions and crossings checks of ECO 1 (run 23).
    * - E5

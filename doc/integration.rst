@@ -4,72 +4,33 @@ Tenorite-CPF integration notes
 Tenorite-CPF is handed to the chip as a hard block, an L-shaped ASAP7 layout
 with its abstract, netlist, parasitics, constraints and timing models. These
 notes give what the chip team needs to place it, feed it, time it and test
-it. Figures come from sign-off run 21, ``make signoff`` in a fresh clone
-of commit 1556bc9 (release 1.2), and from the views that its
-``make handoff`` wrote. Release 1.3, below, is an ECO on that layout, with
-its figures from sign-off run 28, release run 29 and record run 30, and its
-port timing from runs 28 and 29.
+it. Figures come from sign-off run 32 of release 1.4 and from the views
+that its ``make handoff`` wrote.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 is ECO 1 on the 1.2 layout. For integration it changes the
-register map and nothing at the pins. Release 1.3 is commit 6c70832,
-with release run 29; it carries ECO 1 as revised in run 28, and replaces a
-first cut of release 1.3 (commit 288ee10, release run 25), which is not to
-be integrated. Where the two differ, both are given below.
+Release 1.4 is a new layout of the RTL, from synthesis on. For integration
+it differs from release 1.2, the last full layout, as follows.
 
 - The four statistics counters (0x0005 to 0x0008) are cleared by a write of
-  any data, mode RWC in ``doc/interface.rst``. Software written for 1.2 that
-  writes to these addresses, a register sweep for instance, now clears the
-  counters. The trailer's event number still counts from the core reset.
-- Ports, pins, pin order and outline are those of 1.2, and so are the
-  placement and the clock tree but for the cells that the ECO names: the
-  sign-off's frozen check of runs 23 to 25, 28 and 29 compared them with the
-  1.2 layout. The revision hangs two of its new registers on a 1.2 clock
-  leaf and the others on three new leaf buffers, where the first cut added
-  five. The ECO adds no strap to the power grid.
-- In test mode, the new logic of the first cut takes the core reset from
-  the reset synchronizer, not from ``rst_n`` as the RTL does; release 1.3
-  takes it from ``rst_n``. The functional mode is the same in both.
-- The constraints are 1.2's files, unchanged. The hand-off views of 1.3
-  (``make handoff`` writes both releases, 1.3's under
-  ``build/eco1/flow/final``) are regenerated from the ECO's layout and read
-  back as before.
-- Setup slack at the ports moved by more than 2 ps only at the outputs
-  that the core reset's nets reach, which the patch loads. The table gives
-  the sign-off's worst slack in ps by port group in ``func`` at SS, for 1.2
-  from release run 25's build, for the first cut from release run 25 and
-  for release 1.3 from run 28 (``make port-timing`` on each configuration;
-  release run 29's build gave every figure again to the digit),
-  with the same port delays. The revision's ECO stage took the cells of the
-  reset's output paths to SLVT after its loads had slowed them, so those
-  outputs gained slack. At FF no group of the revision moved by more than
-  5.5 ps of setup (``cand_out``) or 0.1 ps of hold. The hand-off
-  constraints agree with the sign-off within 0.1 ps on both; the
-  flow and the timing models do not within 1 ps (Clocks and port timing,
+  any data, mode RWC in ``doc/interface.rst``, as in release 1.3. Software
+  written for 1.2 that writes to these addresses, a register sweep for
+  instance, clears the counters. The trailer's event number counts from the
+  core reset.
+- At power-up ``cfg_rst_n`` must fall no later than ``rst_n`` rises. The
+  core takes no register access while ``cfg_rst_n`` is low, so a request
+  that the port's flops hold at power-up is never performed.
+- ``cfg_rst_n`` also enters ``clk`` through a synchronizer of its own. Its
+  path to that synchronizer's first stage is bounded like the other reset
+  paths, and the timing models carry its arcs against ``clk`` (Views,
   below).
-
-  ==========  ==========  ============  ==========  ==========  =========  ==========
-  Group       Setup 1.2   Setup, first  Setup 1.3   Change      Hold 1.2   Hold
-                          cut (run 25)  (run 28)    (run 28)               (run 28)
-  ==========  ==========  ============  ==========  ==========  =========  ==========
-  trk_in           140.6         141.2       140.0        -0.6       43.9        43.5
-  trk_ready        172.8         165.0       189.2       +16.4      220.9       221.4
-  vtx_in           315.4         316.0       314.8        -0.6       33.7        33.2
-  vtx_ready        314.9         307.1       332.3       +17.4      129.1       129.6
-  cand_ready       172.6         173.6       171.0        -1.6       40.2        39.6
-  cand_out          74.0          62.2       106.1       +32.1       79.8        80.4
-  reg_in          4008.8        4008.8      4008.8        +0.0       39.4        39.4
-  reg_out         4078.9        4078.8      4078.9        +0.0       87.0        87.0
-  scan_in          219.7         220.2       219.1        -0.6       34.2        33.8
-  scan_out         170.1         169.3       170.4        +0.3       79.3        79.3
-  resets           671.9         672.5       671.3        -0.6       none        none
-  ==========  ==========  ============  ==========  ==========  =========  ==========
-
-- The sign-off's port budgets and its skew at port registers pass on 1.3 in
-  runs 23, 24 and 25 (the first cut), and in runs 28, 29 and 30 (release
-  1.3).
+- The request fields of the register port are bounded at 1.5 ns to the
+  ``clk`` registers that take them, where 1.2 had 2 ns.
+- Ports, pins, pin order, outline, macro placement and the power grid are
+  those of 1.2; the pin table below was generated again from the routed DEF
+  and is the same. Placement, clock tree and routing are new, so every
+  timing figure below is the new layout's.
 
 Outline
 -------
@@ -164,10 +125,10 @@ a 16 um pad.
 A different bump map changes the drop.
 
 The specification allows a static drop of 3% on each rail inside the block,
-from the bumps to the cells, at the workload's power (21.8 mW at TT in
-sign-off run 21). This is the block's share of the chip's budget, because
+from the bumps to the cells, at the workload's power (22.0 mW at TT in
+sign-off run 32). This is the block's share of the chip's budget, because
 the drop from the package to the bumps adds to it, and the chip must keep
-its own share within the rest. Sign-off run 21 measured 0.71% on VDD and
+its own share within the rest. Sign-off run 32 measured 0.74% on VDD and
 0.78% on VSS.
 
 Clocks and port timing
@@ -176,27 +137,27 @@ Clocks and port timing
 ===========  ========  =======  ====================  ====================  =============
 Clock        Function  Shift    Insertion at SS (ps)  Insertion at FF (ps)  Pin cap at SS
 ===========  ========  =======  ====================  ====================  =============
-``clk``      1.0 GHz   100 MHz  201 to 246            119 to 151            10.3 fF
-``cfg_clk``  125 MHz   100 MHz  54 to 58              33 to 36              2.4 fF
+``clk``      1.0 GHz   100 MHz  218 to 257            128 to 155            11.0 fF
+``cfg_clk``  125 MHz   100 MHz  53 to 58              33 to 35              2.9 fF
 ===========  ========  =======  ====================  ====================  =============
 
 ``clk`` and ``cfg_clk`` are asynchronous in the functional mode (``func``). In
 shift the tester drives one 100 MHz clock into both ports. The insertion
 delays are the earliest and latest register clock arrivals of the timing
 models at zero input slew, derates included. Without the derates the tree
-reaches the ``clk`` pins at 240 to 271 ps at SS (mean 255 ps) and at 135 to
-161 ps at FF (mean 147 ps), the macros' clock pins included, which stand
-at 253 to 262 ps and 144 to 154 ps behind their clock gates
-(``make tree-checks``, run 21). The skew over all ``clk`` pins is thus
-30.8 ps at SS and 26.3 ps at FF, equal to the sign-off's figure over the
-flops. In sign-off run 21 the registers on port paths were clocked within
-14.7 ps of their clock's mean arrival, against 5% of the period.
+reaches the ``clk`` pins at 254 to 283 ps at SS (mean 266 ps) and at 145 to
+165 ps at FF (mean 154 ps), the macros' clock pins included, which stand
+at 261 to 270 ps and 152 to 159 ps behind their clock gates
+(``make tree-checks``, run 32). The skew over all ``clk`` pins is thus
+28.6 ps at SS and 19.5 ps at FF. In sign-off run 32 the registers on port
+paths were clocked within 10.9 ps of their clock's mean arrival, against 5%
+of the period.
 
 Each clock gate with more than one register stands in the middle of its
 registers, and the tree balances the branch behind it against the free
 leaves. The 14 macro clock gates are leaves of the same tree with a leaf
 buffer's drive. Hold was repaired to a 13 ps margin on the extracted
-layout, which the sign-off read as +10.6 ps at FF in both modes. The
+layout, which the sign-off read as +10.7 ps at FF in both modes. The
 margin is the sign-off's 10 ps and 3 ps for the sign-off's extraction, which
 reads register hold up to 2.8 ps worse than the router's. That
 leaves room for the few picoseconds by which hold inside a block can read
@@ -228,8 +189,8 @@ The hand-off constraints resolve the budgets into numbers. They count them
 from the clock arrival at the sign-off's own reference register, the one
 nearest the mean arrival, found on the sign-off's extraction one corner a
 session, so each mode has one file for each corner. At SS that register's
-clock arrives at 231.0 to 267.4 ps (``clk``) and 59.4 to 69.6 ps
-(``cfg_clk``), at FF at 133.2 to 155.4 ps and 35.4 to 41.0 ps. The late
+clock arrives at 239.8 to 280.5 ps (``clk``) and 59.6 to 69.7 ps
+(``cfg_clk``), at FF at 140.0 to 160.8 ps and 35.6 to 41.2 ps. The late
 arrival is added to every input's maximum delay and taken off every
 output's maximum delay, and the early arrival is used for both minimum
 delays, as the sign-off's timer does with a reference pin.
@@ -239,14 +200,17 @@ Resets
 
 Both resets are asynchronous at the pin, pass a two-flop synchronizer and
 then act synchronously. They can be asserted in any order, separately or
-together.
+together, except at power-up, where ``cfg_rst_n`` must fall no later than
+``rst_n`` rises.
 
 - ``rst_n`` must stay low for at least 8 ``clk`` cycles, ``cfg_rst_n`` for at
   least 4 ``cfg_clk`` cycles (32 ns).
 - After a core reset alone, both sources must restart at an event boundary
   and the consumer must discard any partial event.
-- The path from each reset pin to its synchronizer's first stage is bounded
-  to 1 ns beyond the pin's budget by ``set_max_delay``, with no hold check.
+- The path from each reset pin to the first stage of each of its
+  synchronizers (``rst_n`` to one on ``clk``, ``cfg_rst_n`` to one on
+  ``cfg_clk`` and one on ``clk``) is bounded to 1 ns beyond the pin's budget
+  by ``set_max_delay``, with no hold check.
 - With ``test_mode`` high the synchronizers pass the pins straight through,
   so the tester controls reset.
 
@@ -293,17 +257,17 @@ read fails or finds the view wrong. The read-back scripts are
 View                                Contents                                   Read-back and result
 ==================================  =========================================  ========================================
 ``tenorite_cpf.gds``                layout merged with the cell layouts,       KLayout: one top cell, bounding box
-                                    fakeregfiles as their LEF abstracts        equal to the die, 171 standard-cell
+                                    fakeregfiles as their LEF abstracts        equal to the die, 169 standard-cell
                                                                                masters and 26 vias resolved, the two
                                                                                fakeregfiles empty
 ``tenorite_cpf.lef``                abstract of the L                          OpenROAD ``read_lef``: size equals the
                                                                                box, nothing in the notch, 240 pins
                                                                                as the DEF's ports, every signal pin
                                                                                on the outline, VDD and VSS on M9
-``tenorite_cpf.v``                  netlist without fill and tap cells         OpenSTA link: 96,708 instances, equal
+``tenorite_cpf.v``                  netlist without fill and tap cells         OpenSTA link: 97,860 instances, equal
                                                                                to the DEF's non-physical components
 ``tenorite_cpf_ss.spef``,           parasitics at SS and FF, from the          OpenSTA: every loaded net annotated,
-``tenorite_cpf_ff.spef``            sign-off's extraction                      106,392 of 106,561 driven nets
+``tenorite_cpf_ff.spef``            sign-off's extraction                      107,517 of 107,689 driven nets
                                                                                (99.84%)
 ``tenorite_cpf_func_ss.sdc`` and    constraints by mode and corner             OpenSTA with netlist and SPEF:
 three more (``func``, ``shift`` at                                             ``check_setup`` clean, no warning
@@ -320,12 +284,12 @@ the cell LEFs class as ``CORE SPACER`` or ``CORE WELLTAP``:
 ==========================  =========
 Master                      Instances
 ==========================  =========
-``FILLER_ASAP7_75t_L``      380,371
-``FILLER_ASAP7_75t_SL``     8,356
-``FILLERxp5_ASAP7_75t_L``   27,397
-``FILLERxp5_ASAP7_75t_SL``  948
+``FILLER_ASAP7_75t_L``      375,404
+``FILLER_ASAP7_75t_SL``     7,942
+``FILLERxp5_ASAP7_75t_L``   29,329
+``FILLERxp5_ASAP7_75t_SL``  818
 ``TAPCELL_ASAP7_75t_L``     4,343
-Total                       421,415
+Total                       417,836
 ==========================  =========
 
 The tie cells (438 ``TIEHIx1`` and 22 ``TIELOx1``) stay in the netlist.
@@ -334,18 +298,18 @@ the halo bands below and above the macros and beyond the notch's edge, so
 that no row edge beside them is open; the rows are named ``FILL_ROW_*``.
 
 Read back with their netlist and SPEF, the hand-off constraints time the
-block as follows (run 21).
+block as follows (run 32).
 
 =====  ======  ==============  =============
 Mode   Corner  Setup WNS (ps)  Hold WNS (ps)
 =====  ======  ==============  =============
-func   SS      37.3            27.3
-func   FF      266.9           10.6
-shift  SS      671.9           27.3
-shift  FF      809.4           10.6
+func   SS      22.3            20.9
+func   FF      307.8           10.7
+shift  SS      636.0           20.9
+shift  FF      796.6           10.7
 =====  ======  ==============  =============
 
-These equal sign-off run 21, whose SPEF the views carry. At the ports, the
+These equal sign-off run 32, whose SPEF the views carry. At the ports, the
 hand-off constraints give the sign-off's slack within 0.1 ps for every port
 group in both modes at SS and FF. The timing models, timed in a wrapper that
 applies the constraints' port delays, drivers and 5% derates, read as
@@ -355,21 +319,32 @@ follows beside the sign-off (``func``, ps; ``make port-timing``):
 Ports       Setup SS   Setup SS   Hold FF    Hold FF
             model      sign-off   model      sign-off
 ==========  =========  =========  =========  =========
-trk_in      141.8      140.6      10.4       12.2
-trk_ready   170.5      172.8      112.7      111.4
-vtx_in      316.7      315.4      9.6        13.6
-vtx_ready   312.6      314.9      62.6       61.2
-cand_ready  170.3      172.6      12.8       14.6
-cand_out    71.8       74.0       36.9       35.5
-reg_in      4008.7     4008.8     12.1       12.3
-reg_out     4078.7     4078.9     40.8       40.7
-scan_in     221.3      219.7      17.2       18.5
-scan_out    167.4      170.1      36.1       36.0
+trk_in      227.0      232.6      11.7       13.7
+trk_ready   317.6      319.8      91.5       89.9
+vtx_in      259.6      258.3      12.2       14.2
+vtx_ready   252.0      254.7      60.1       58.5
+cand_ready  158.3      156.6      12.3       14.4
+cand_out    283.1      285.3      37.2       35.5
+reg_in      4009.1     4009.1     13.2       13.4
+reg_out     4177.9     4178.4     40.6       40.4
+scan_in     262.3      260.6      10.9       12.8
+scan_out    164.7      167.2      70.2       68.4
 ==========  =========  =========  =========  =========
 
-The models are within 5 ps of the sign-off, and where they differ on hold
-at the inputs they read less slack. The chip must apply the 5% derates to
-the models' arcs, because their clock-to-output arcs carry none.
+In ``func`` the models are within 5.6 ps of the sign-off, and where they
+differ on hold at the inputs they read less slack. In shift they read up to
+46 ps less setup slack at the inputs, where the slack is above 9 ns. The
+chip must apply the 5% derates to the models' arcs, because their
+clock-to-output arcs carry none.
+
+``cfg_rst_n`` has setup and hold arcs against ``clk`` as well as against
+``cfg_clk``, because it reaches a synchronizer on each clock. The block's
+own constraints bound both paths and check no hold there, but a Liberty
+model carries no exception, so a wrapper that applies only the hand-off
+port delays times the ``clk`` arcs as a crossing from ``cfg_clk`` and reads
+346.0 ps of setup and -138.8 ps of hold at SS in ``func``. The chip must
+treat ``cfg_rst_n`` as asynchronous to ``clk``, with the same bound to the
+block's pin as for ``rst_n``.
 
 Corners and models
 ~~~~~~~~~~~~~~~~~~
@@ -395,12 +370,11 @@ not at the port. OpenSTA passes no clock edge through an ICG whose SE is
 held at 1, which left 27,037 endpoints unclocked with the port held. The
 clock gates' SE is then timed as a gating check from the port. The flow's
 ECO stage holds shift the same way. Its timer clocks every register in
-shift with either form (33,092 hold endpoints at FF), and it reads shift
-hold at FF as +12.3 ps where the sign-off reads +10.6 ps, because of the
-two extractions.
+shift with either form, and it reads shift hold at FF as +12.3 ps where
+the sign-off reads +10.7 ps, because of the two extractions.
 
-The SPEF has no entry for 169 full-adder outputs that drive nothing (165
-``CON`` and 4 ``SN`` pins of ``FAx1_ASAP7_75t_L``). Every net with a load
+The SPEF has no entry for 172 full-adder outputs that drive nothing (169
+``CON`` and 3 ``SN`` pins of ``FAx1_ASAP7_75t_L``). Every net with a load
 is annotated.
 
 Typical-only macro views
@@ -419,12 +393,13 @@ on the typical-only views and the abstracts, and are estimates.
 Open items
 ----------
 
-These stand as of sign-off run 21 (commit 1556bc9), which signed the block
-off at release 1.2. The pending list holds one target of release 1.1 that
-is still missed (hold cells, 5,548 against 4,000) and one of release 1.2
-(flow, models and sign-off within 1 ps at the ports: the hand-off
-constraints meet it, the models are up to 5.0 ps apart and the flow up to
-13.5 ps). Neither is a limit of the specification. The rest are not
+These stand as of sign-off run 32 of release 1.4. The pending list holds
+one target of release 1.1 that is still missed (hold cells, 6,192 against
+4,000) and one of release 1.2 (flow, models and sign-off within 1 ps at the
+ports: the hand-off constraints meet it, the models are up to 5.6 ps apart
+in ``func`` and 46 ps in shift, and the flow up to 10.4 ps). Neither is a
+limit of the specification. The setup slack, +22.3 ps, is below the +25 ps
+that releases 1.1 to 1.3 set themselves. The rest are not
 failures of the sign-off but limits of what it shows.
 
 - The bump map is an assumption until the chip fixes it, and the drop
@@ -433,12 +408,13 @@ failures of the sign-off but limits of what it shows.
   them as empty cells, so the chip's DRC and LVS need the real macros.
 - The macros' clock timing rests on typical-only views.
 - The sign-off's DRC ran on 85 of the die's 425 windows, its default draw.
-  Its equivalence check rests 2,148 of 49,618 compare points on random
-  cycles; the project's own equivalence proof covers the placed netlist.
+  Its RTL check rests 2,149 of 49,672 compare points on random cycles; the
+  project's own equivalence proof covers the placed netlist.
 - The timing models leave out exceptions with ``-through`` or ``-to``. The
   arcs of ``rst_n`` and ``cfg_rst_n`` are therefore ordinary setup and hold
   checks against their clocks, tighter than the constraints' bound to the
-  synchronizers with no hold check.
+  synchronizers with no hold check, and ``cfg_rst_n`` has them against
+  both clocks (Views, above).
 - The timing models' clock-to-output arcs carry no derates, so the chip
   applies the 5% derates to the models as the hand-off constraints do.
 - The abstract has no ``OVERLAP`` layer (see Outline), and its pins carry no

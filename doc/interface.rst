@@ -94,10 +94,10 @@ Address  Name        Mode  Reset       Contents
 0x0009   SCRATCH     RW    0           32-bit scratch register
 =======  ==========  ====  ==========  ==============================================
 
-This is the register map of release 1.3. Mode RWC marks the statistics
-counters, which read as counters and are cleared by a write of any data; in
-release 1.2 they were read-only, a write to them was ignored, and only the
-core reset cleared them.
+This is the register map of releases 1.3 and 1.4. Mode RWC marks the
+statistics counters, which read as counters and are cleared by a write of any
+data; in release 1.2 they were read-only, a write to them was ignored, and
+only the core reset cleared them.
 
 Unused bits read 0. A read of any other address returns 0, and a write to it,
 or to ID, is acknowledged and ignored. The counters wrap at 2^32.

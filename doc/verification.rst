@@ -198,29 +198,11 @@ the period or 30 ps of the mean arrival on ASAP7.
 ECO 1 equivalence
 -----------------
 
-The sign-off's equivalence item leaves ECO 1's 98 product registers of the
-four tolerance multipliers undecided, because the resynthesis of the
-patched copy builds those multipliers with other cells than the released
-synthesis whose cells the ECO keeps. ``make eco1-equivalence`` stands in for
-that item with our equivalence tool, in two steps: the resynthesis against
-the patched RTL (as ``make equivalence`` proves the released netlist), and
-the ECO's final netlist against the resynthesis with registers paired by
-name and compared one by one, with ``scan_en`` held at 0 and the scan
-outputs taken off both. ``test_mode`` is free in both steps, as in ``make
-equivalence``; the sign-off holds it at 0 as well. The stages of both
-syntheses are its hints, which it checks rather than believes. ``make
-signoff`` runs it after ECO 1's other own checks.
-
-On release run 25's build both steps passed with ``test_mode`` held at 0
-(run 26: 50 s and 28 minutes). A copy of the final netlist with one NAND2
-in a product's cone made a NOR2 failed the second step in 16 s, naming that
-cell. With ``test_mode`` free, the second step failed on release 1.3's ECO
-in 27 s, naming the core reset synchronizer's output: the released ECO's
-new logic takes that reset in test mode where the RTL takes the reset pin
-(run 28). The revision of ECO 1 joins its cones with ``test_mode`` free,
-and run 28 proved it with ``test_mode`` free. Glitches on clocks and resets
-are not looked for, and capture and shift are left to the scan checks and
-the timing of their modes.
+Release 1.4 lays out the RTL that carries ECO 1's change, so the sign-off
+proves the final netlist against its own synthesis and the RTL as for every
+full layout. ECO 1's own two-step check (``make eco1-equivalence``), which
+stood in for the sign-off's undecided item on the ECO of release 1.3, is no
+longer built. It runs at commit d9b71e4, and run 26's record describes it.
 
 Mutants
 -------
