@@ -14,11 +14,12 @@ all: place check
 
 # BENCH
 # The released testbench and cases stay as they are. The bench that the sign-off runs is a copy under build/, with
-# the test patches applied in order: the statistics counters' clears of release 1.3, then the writer's slot release
-# under a stall. The second extends the allpass_stall run, since a bench may have twelve runs at most, and its cases
-# are written into the copy by their generator from the model.
+# the test patches applied in order: the statistics counters' clears of release 1.3, the writer's slot release under
+# a stall, and the register port reset in test mode. A bench may have twelve runs at most, so the second extends the
+# allpass_stall run and the third the cfg_reset run. The second's cases are written into the copy by their generator
+# from the model.
 BENCH_COPY := build/bench
-BENCH_PATCHES := eco/eco1/tests.patch tests/bench/slot_release.patch
+BENCH_PATCHES := eco/eco1/tests.patch tests/bench/slot_release.patch tests/bench/test_mode_access.patch
 BENCH_RELEASED := $(RTL_FILES) $(wildcard tb/*.sv tb/models/* tests/cases/*) design.json
 BENCH_CASES := tests/bench/gen_slot_case.py model/cpf_model.py model/gen_cases.py
 
