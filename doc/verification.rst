@@ -195,6 +195,21 @@ We have no script for the clock skew at the registers on port paths. The
 sign-off command's ``clocks`` check judges it at every corner, against 5% of
 the period or 30 ps of the mean arrival on ASAP7.
 
+Bench test patches
+------------------
+
+The released bench and cases are locked, so the tests added since reach
+the sign-off's bench as patches to a copy (``make bench-source``), which
+``tests/bench/README.rst`` describes. The sign-off allows twelve bench runs
+and the released bench has twelve, so each patch extends a run:
+``slot_release.patch`` the ``allpass_stall`` run with the writer slot
+reuse cases, and ``test_mode_access.patch`` the ``cfg_reset`` run with the
+register access in test mode. On the RTL before the slot release's repair
+the ``allpass_stall`` run failed on the first directed case's candidate,
+and with the test-mode bypass of ``u_access_reset`` stuck at the
+synchronized pin the ``cfg_reset`` run failed on a ``SCRATCH`` read; the
+twelve released runs passed on both.
+
 ECO 1 equivalence
 -----------------
 
