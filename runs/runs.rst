@@ -30,6 +30,7 @@ P2    bf0c3a2 (1)   place       +30.2   0      -5.8   n/a       n/a      18,088 
 21    1556bc9 (4)   final       +30.4   0      +12.3  0         30       16,191 (56.9)
 23    a4de653 (5)   ECO 1       +27.1   0      +12.3  0         30       16,213 (57.0)
 24    c81a083 (5)   ECO 1       +30.4   0      +12.3  0         30       16,215 (57.0)
+32    9d2189a (6)   final       +17.4   0      +12.3  0         30       16,487 (57.9)
 ====  ============  ==========  ======  =====  =====  ========  =======  ===============
 
 - (1) The netlist of the first RTL, with 31-stage lanes (105,465 cells at
@@ -50,6 +51,10 @@ P2    bf0c3a2 (1)   place       +30.2   0      -5.8   n/a       n/a      18,088 
 - (5) ECO 1 on run 21's layout: the changed cones of the resynthesised
   patched RTL (87,465 cells at synthesis) with 105 dead start cells removed
   and none moved (``run23_eco1``). Slack and area are the ECO stage's.
+- (6) Release 1.4: the RTL with ECO 1's change and the repairs of the
+  writer slot's release and the power-up register request (87,639 cells at
+  synthesis), laid out anew with the 1.5 ns bound of the request fields
+  (``run32_layout_run``).
 - Runs P1 and P2: the first timing-driven placements on the L outline with
   the banks as mirrored pairs. P2 stitched the eight chains after a first
   placement. Both were within the 50 ps allowance before the tree, so the
@@ -187,3 +192,10 @@ to the check's own command line by hand, with no time limit: it ended
 after 3 h 40 min with 85 of the 98 registers still undecided at its
 conflict limits, so no ``patience`` lets the check decide them
 (``run31_equivalence_by_hand``).
+Run 32 is release 1.4: a new layout run of the RTL with ECO 1's change and
+the repairs of the writer slot's release, the power-up register request
+and the request-field crossing's bound, and its ``make signoff`` with
+``--record``: SIGNOFF PASS, every own, tree and power-table check passing
+once the floorplan check's scan trace passed clock inverters, and the
+bench, coverage and mutation checks passing again with the three test
+patches (``run32_layout_run``).
