@@ -210,6 +210,18 @@ and with the test-mode bypass of ``u_access_reset`` stuck at the
 synchronized pin the ``cfg_reset`` run failed on a ``SCRATCH`` read; the
 twelve released runs passed on both.
 
+Crossing bounds
+---------------
+
+``make check-crossing-bounds`` (part of ``make check``) reads the register
+port's two held-group bounds from the constraints and compares each with
+the two cycles of the capturing clock in which the handshake takes the
+group. Each must leave at least 0.5 ns for the clock skew between the
+flag's first synchronizer stage and the registers that take the group. On
+the constraints of release 1.3 it failed (request fields bounded at
+2000 ps of 2000 ps, 0 ps left); it reads the figures from the SDC text, not
+from a timed layout, and fails when a bound or a period is missing.
+
 ECO 1 equivalence
 -----------------
 

@@ -91,7 +91,7 @@ $(FLOW_BUILD)/stamps/handoff: FORCE
 FORCE:
 
 # STAGES
-.PHONY: synth floorplan place check check-flow check-floorplan equivalence
+.PHONY: synth floorplan place check check-flow check-floorplan check-crossing-bounds equivalence
 synth: $(SYNTH_OUT)
 floorplan: $(LAYOUT_RESULTS)/floorplan.def
 place: $(LAYOUT_RESULTS)/place.def
@@ -269,11 +269,15 @@ check-bumps: $(FINAL)/$(TOP).def
 	@python3 flow/bump_sites.py $(FINAL)/$(TOP).def --compare signoff/tenorite_cpf.common.toml
 
 # CHECKS
-check: check-flow check-floorplan
+check: check-flow check-floorplan check-crossing-bounds
 
 check-flow: $(LAYOUT_RESULTS)/place.def
 	$(OPEN_LAYOUT_TOOL) flow/check.tcl > $(LOGS)/check_flow.log 2>&1 || { grep -E "^CHECK" $(LOGS)/check_flow.log; exit 1; }
 	@grep -E "^CHECK" $(LOGS)/check_flow.log
+
+# The register port's crossing bounds against the two cycles in which the handshake takes each held group.
+check-crossing-bounds:
+	@python3 scripts/check_crossing_bounds.py
 
 # FLOORPLAN_STAGES adds final for the final DEF, which make signoff checks as well.
 FLOORPLAN_STAGES ?= floorplan place
