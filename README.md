@@ -53,8 +53,10 @@ counter-clear tests, the writer slot reuse cases that
 the register access in test mode that
 `tests/bench/test_mode_access.patch` adds to the `cfg_reset` run. The reset X check now reads
 every register back after both resets, and `tests/reset_x/powerup_request_tb.sv`
-starts from the power-up state of the repair. Each of these tests fails on
-the RTL before its repair (`doc/verification.rst`).
+starts from the power-up state of the repair. `make check-crossing-bounds`,
+part of `make check`, compares the register port's crossing bounds with
+the handshake's two cycles. Each of these tests fails on the RTL or the
+constraints before its repair (`doc/verification.rst`).
 
 ECO 1's layout scripts and RTL patch (`flow/eco1.mk`, `flow/eco1.tcl`,
 `flow/eco_cones.py`, `flow/eco_picture.tcl`, `eco/eco1/rtl.patch` and
@@ -359,7 +361,7 @@ block off.
 |---|---|
 | `make test` | model self-check, then `signoff run --only lock,design,bench,coverage,mutants` on the bench copy; the test command of CI |
 | `make bench-source` | the bench copy under `build/bench/source`: the released RTL, bench and cases with the test patches applied, and its design file |
-| `make place check` | synthesis, floorplan, scan swap and stitch, global placement, and the flow and floorplan checks |
+| `make place check` | synthesis, floorplan, scan swap and stitch, global placement, and the flow, floorplan and crossing-bound checks |
 | `make equivalence` | proves the placed, scan-stitched netlist equal to the RTL (shift held off) |
 | `make early` | early sign-off of the constraints and taps on the placed design |
 | `make route` | clock tree with scan chains by clock leaf, global and detailed routing |
