@@ -199,3 +199,7 @@ and the request-field crossing's bound, and its ``make signoff`` with
 once the floorplan check's scan trace passed clock inverters, and the
 bench, coverage and mutation checks passing again with the three test
 patches (``run32_layout_run``).
+Run 33 is the release run of release 1.4, ``--release`` in a fresh clone of
+commit fca4684: SIGNOFF PASS with 30 checks, the record check among them,
+every own, floorplan, tree and power-table check passing, and the same
+final DEF as run 32 (``run33_release``).

@@ -64,9 +64,9 @@ ECO 1's layout scripts and RTL patch (`flow/eco1.mk`, `flow/eco1.tcl`,
 outside the build and CI, and run at commit d9b71e4. Its test patch
 `eco/eco1/tests.patch` is still applied to the bench copy.
 
-| Figure | 1.3 (runs 28 and 29) | 1.4 (run 32) |
+| Figure | 1.3 (runs 28 and 29) | 1.4 (runs 32 and 33) |
 |---|---|---|
-| Sign-off | SIGNOFF FAIL under the release bars on the undecided equivalence item (`tool:`) | SIGNOFF PASS, 29 checks passed |
+| Sign-off | SIGNOFF FAIL under the release bars on the undecided equivalence item (`tool:`) | SIGNOFF PASS under the release bars, 30 checks passed (run 33) |
 | Setup slack at SS | +36.7 ps | +22.3 ps |
 | Hold slack at FF, `func` and `shift` | +10.6 ps | +10.7 ps |
 | Clock skew over all `clk` pins at SS, macros included | 30.8 ps | 28.6 ps |
@@ -93,8 +93,9 @@ as asynchronous (`doc/integration.rst`).
 
 These are the targets of the specification and the figures of release
 1.4. Figures come from sign-off run 32, `make signoff` with `--record` on
-commit 2be1aa3's build, unless a row names another source. Run records are
-in `runs/`.
+the stage inputs of commit 9d2189a, unless a row names another source;
+release run 33, a fresh clone of commit fca4684, gave every one of them
+again with the same final DEF. Run records are in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -109,7 +110,7 @@ in `runs/`.
 | SLVT share | at most 32% of cells | 3.3% (3,208 of 97,853) | own check, run 32 |
 | Layers | signals M2 to M7 | signals on M2 to M7; power on the M1 and M2 rails, the M7 straps, a macro grid on M5 and M6, and the M8 and M9 mesh; 0 opens, shorts or rule violations | sign-off run 32 |
 | Static IR drop | at most 3% per rail | VDD 0.74%, VSS 0.78% | sign-off run 32 |
-| DRC | no class beyond a stock block's | pass (85 of 425 windows), no gate-pitch fault at the fill step | sign-off run 32 |
+| DRC | no class beyond a stock block's | pass on five draws of 85 of 425 windows, which cover 239 of the L's 329; no gate-pitch fault at the fill step | sign-off run 32 and four more draws |
 | LVS | pins and ports on their nets | pass | sign-off run 32 |
 | Power (workload, TT) | reported | 22.0 mW (14.0 mW without the macros' fixed 8.0 mW) | sign-off run 32 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches | `make function`, run 32 |
@@ -171,13 +172,14 @@ the hold-cell row stays (5,548 cells in run 21).
 
 ## Status
 
-Release 1.4 is **signed off** by run 32: `make signoff` with `--record`
-ends with SIGNOFF PASS (29 checks passed; `frozen`, `antenna`, `rebuilt`,
-`levels` and `record` had nothing to judge), and every own, tree and
-power-table check passes on the final netlist and DEF, the floorplan checks
-after the repair of their scan trace (commit 2be1aa3). The bench, coverage
-and mutation checks passed again with all three test patches (`make
-function`, 30 of 30 and 20 of 20 mutants).
+Release 1.4 is **signed off**. Release run 33, `make signoff` with
+`SIGNOFF_ARGS=--release` in a fresh clone of commit fca4684 on the
+committed files alone, ends with SIGNOFF PASS under the release bars (30
+checks passed, the record check's 18 figures among them; `frozen`,
+`antenna`, `rebuilt` and `levels` had nothing to judge), and every own,
+floorplan, tree and power-table check passes on the final netlist and DEF
+(`runs/run33_release.rst`). Run 32, the `--record` run of the same stage
+inputs, gave the same verdict and figures (`runs/run32_layout_run.rst`).
 
 Release 1.3 (ECO 1) was never signed off, because the sign-off's
 equivalence check could not decide its resynthesised multipliers; release
@@ -230,9 +232,13 @@ of release 1.4 and the integration notes:
   its own.
 - DRC ran on 85 of the 425 windows that the command draws (the fill step
   checks the gate-pitch fault over the whole die). 96 of the 425 lie in
-  the notch, outside the L-shaped die, and hold no layout. The further
-  draws of release 1.3 were made on its own layout and say nothing of
-  release 1.4's.
+  the notch, outside the L-shaped die, and hold no layout. Four more draws
+  (`--only drc --seed 1` to `4`, on run 32's build, whose final DEF the
+  release run repeated) passed; the five cover 239 of the L's 329 windows
+  by a scratch count, not kept, that places each window file by the box of
+  its vias, so 90 windows of the L are unchecked on this layout. The draws
+  of release 1.3 were made on its own layout and say nothing of release
+  1.4's.
 - The command's RTL check rests 2,149 of 49,672 compare points on random
   cycles (our own `make equivalence` proves the placed netlist).
 - Capture mode and fault coverage are not tested, the bump map is an
@@ -378,9 +384,11 @@ needs and runs the landing checks (`make test`, placement, the flow and
 floorplan checks, equivalence and the early sign-off); with an empty `HOME`
 it took 18 min 33 s on three cores at commit be42de1, 18 min 46 s at
 commit 9380aa1, 14 min 48 s at commit 1556bc9 and 19 min 47 s at commit
-a4de653, which added ECO 1's patched bench. Set `CPUS` and
+a4de653, which added ECO 1's patched bench. On seven cores it took 17 min
+54 s at commit fca4684 and 15 min 13 s at commit 0317239, which added the
+crossing-bound check (release 1.4). Set `CPUS` and
 `THREADS` to pin a run's cores (default `0-3` and 4). A complete
 `make signoff` took 50 minutes on twelve cores in run 21 (about 16 for the
 flow and views, 26 for the sign-off command, the rest for the own checks)
-and 58 minutes in run 18, and 61 minutes on eight cores in run 32 (release
-1.4).
+and 58 minutes in run 18, and 98 minutes on eight cores from an empty
+`build/` in release run 33 (release 1.4).
