@@ -49,11 +49,11 @@ synchronizer to the clock tree. The released testbench and cases stay as
 they are: the bench that the sign-off runs is a copy with the test patches
 applied (`make bench-source`, `tests/bench/README.rst`): ECO 1's
 counter-clear tests, the writer slot reuse cases that
-`tests/bench/slot_release.patch` adds to the `allpass_stall` run, and
-the register access in test mode that
-`tests/bench/test_mode_access.patch` adds to the `cfg_reset` run. The reset X check now reads
-every register back after both resets, and `tests/reset_x/powerup_request_tb.sv`
-starts from the power-up state of the repair. `make check-crossing-bounds`,
+`tests/bench/slot_release.patch` adds to the `allpass_stall` run, and the
+register access in test mode that `tests/bench/test_mode_access.patch`
+adds to the `cfg_reset` run. The reset X check now reads every register
+back after both resets, and `tests/reset_x/powerup_request_tb.sv` starts
+from the power-up state of the repair. `make check-crossing-bounds`,
 part of `make check`, compares the register port's crossing bounds with
 the handshake's two cycles. Each of these tests fails on the RTL or the
 constraints before its repair (`doc/verification.rst`).
@@ -71,9 +71,9 @@ outside the build and CI, and run at commit d9b71e4. Its test patch
 | Hold slack at FF, `func` and `shift` | +10.6 ps | +10.7 ps |
 | Clock skew over all `clk` pins at SS, macros included | 30.8 ps | 28.6 ps |
 | Workload power at TT | 21.81 mW | 22.00 mW |
-| Cells, synthesized and placed | 87,465 and 96,924 | 87,639 and 97,853 |
+| Cells at synthesis and in the final netlist | 87,465 and 96,924 | 87,639 and 97,860 |
 | Hold cells | 5,551 | 6,192 |
-| SLVT share | at most 32% of cells | 3.3% (3,208 of 97,853) | own check, run 32 |
+| SLVT share | 3.9% | 3.3% |
 | Static IR drop, worst rail | 0.78% | 0.78% (VSS; VDD 0.74%) |
 | Coverage, lines and branches | 100% and 99.7% | 100% and 100% |
 | Mutants | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (run 32's draw with the test patches) |
