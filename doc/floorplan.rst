@@ -124,7 +124,9 @@ global placement the flops are stitched by location:
 
 - flops are grouped by the clock port that reaches them through clock gates,
 - the ``clk`` flops are put in serpentine order over bands of 5.4 um and cut
-  into chains 0 to 6 of equal length, and the ``cfg_clk`` flops form chain 7,
+  into chains 0 to 6, the first six of one length (one seventh of the
+  ``clk`` flops, rounded up) and chain 6 of the rest, and the ``cfg_clk``
+  flops form chain 7,
 - a chain that would end on a synchronizer's first stage swaps its last two
   flops,
 - each chain's last flop drives the port buffer of its ``scan_out`` bit in
@@ -162,7 +164,7 @@ macros' single typical view serves both.
 - The scan chains are then stitched again by clock leaf. A walk goes down
   each tree from its port through buffers and clock gates, nearest branch
   first, and lists the flops of each leaf net in nearest-neighbour order;
-  the ``clk`` list is cut into chains 0 to 6 of equal length and the
+  the ``clk`` list is cut into chains 0 to 6 as at placement and the
   ``cfg_clk`` list forms chain 7. Most links then join two flops on one leaf
   net, and consecutive leaves share their clock path down to a common
   parent. A synchronizer's first stage never ends a chain: the last other

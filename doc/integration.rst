@@ -228,16 +228,17 @@ chain k, in shift and outside it.
 =====  ============  ======  ========
 Chain  Clock         Flops   Inverted
 =====  ============  ======  ========
-0-5    ``clk``       2300    no
+0-5    ``clk``       2303    yes
 6      ``clk``       2297    yes
 7      ``cfg_clk``   87      yes
 =====  ============  ======  ========
 
-The chains hold all 16,184 flops. Every scan flop has a QN output only, so
-each flop inverts, and a bit sent into a chain of odd length (6 and 7)
-appears inverted at ``scan_out`` after exactly that chain's length in shifts.
-The lengths were traced in the final netlist by ``scripts/scan_chains.py``
-against the stitch log.
+The chains hold all 16,202 flops. Every scan flop has a QN output only, so
+each flop inverts. Every chain is of odd length, so a bit sent into any
+chain appears inverted at ``scan_out`` after exactly that chain's length in
+shifts. The lengths and the polarity were traced in the final netlist of
+release run 33 by ``scripts/scan_chains.py`` against the stitch log, and
+the shift test of the same run found every chain inverting at that length.
 
 The shift test simulates chains 0 to 6 on ``clk`` with ``cfg_clk`` held, and
 then chain 7 on ``cfg_clk`` with ``clk`` held. The shift mode's timing

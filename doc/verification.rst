@@ -29,26 +29,28 @@ Variable            Default                          Use
 Each check also has a target of its own (``check-scan-chains``,
 ``check-scan-shift``, ``check-reset-x``, ``check-reset-x-netlist``,
 ``check-powerup-request`` and ``check-slvt``). Runs and logs go to
-``build/checks``. On the placed design the five checks other than
-``powerup_request`` took 16 s together on two cores; ``powerup_request``
-runs on the RTL in about 3 s.
+``build/checks``. On the placed design of commit b35277d the five checks
+other than ``powerup_request`` took 16 s together on two cores;
+``powerup_request`` runs on the RTL in about 3 s.
 
-==================  ======  ==============================================================
-Check               Result  Figure on the placed design
-==================  ======  ==============================================================
-scan_chains         PASS    lengths 2300 (chains 0 to 5), 2297, 87; 16,184 of 16,184 flops
-scan_shift          PASS    2,051 bits through 16,184 flops, none wrong
+``make signoff`` runs the same six checks, those on a layout on the final
+netlist and DEF (with ``STITCH_LOG`` on the clock-tree log, since the chains
+are stitched again by clock leaf there), and the floorplan checks on the
+floorplan, placed and final DEF; the figures of each complete run stand in
+its record in ``runs/``. The figures below are those of release run 33 of
+release 1.4.
+
+==================  ======  ==================================================================
+Check               Result  Figure in release run 33
+==================  ======  ==================================================================
+scan_chains         PASS    lengths 2303 (chains 0 to 5), 2297, 87, all inverting;
+                            16,202 of 16,202 flops
+scan_shift          PASS    2,054 bits through 16,202 flops, none wrong
 reset_x_rtl         PASS    1508 clk and 186 cfg_clk samples, no unknown output, 21 reads right
-reset_x_netlist     PASS    the same on the synthesized netlist
+reset_x_netlist     PASS    the same on the final netlist
 powerup_request     PASS    19 power-ups and 6 core resets under a request, 250 reads right (RTL)
-slvt_share          PASS    10.6% (9,483 of 89,601 standard cells)
-==================  ======  ==============================================================
-
-``make signoff`` runs the same five on the final netlist and DEF (with
-``STITCH_LOG`` on the clock-tree log, since the chains are stitched again
-by clock leaf there) and the floorplan checks on the floorplan, placed and
-final DEF; the figures of each complete run stand in its record in
-``runs/``.
+slvt_share          PASS    3.3% (3,208 of 97,853 standard cells)
+==================  ======  ==================================================================
 
 Scan chains
 -----------
@@ -74,10 +76,11 @@ The cell models are written by Yosys (``read_liberty``) from the SS Liberty
 of both Vts into ``build/checks/cells.v``. The clock gate has no function
 there and takes the testbench's model, and tap, fill and decap cells get
 empty models from ``tests/cells``. The simulator built and ran the placed
-netlist in about 12 s. A two-state Verilator build of the same netlist took
-13 minutes, most of it in the C++ compiler.
+netlist of commit b35277d in about 12 s. A two-state Verilator build of the
+same netlist took 13 minutes, most of it in the C++ compiler.
 
-Both parts were seen to fail on netlist copies:
+Both parts were seen to fail on copies of the placed netlist of commit
+b35277d, whose chains 0 to 5 held 2300 flops:
 
 - Two neighbouring links of chain 3 swapped. The tracer reported chain 3 at
   2299 flops against 2300, with an odd inversion and one flop on no chain.
@@ -184,9 +187,10 @@ SLVT (masters ending in ``_SL``). Tap, fill and decap cells and the macros
 are left out. It also fails when the number of components it reads differs
 from the number that the section declares.
 
-It was seen to fail with the cap lowered to 10% (10.6%, FAIL) and on a DEF
-copy in which every ``INVx1`` and ``FAx1`` was made SLVT (40.8%). The share
-is one of cells, not of area or leakage.
+On the placed DEF of commit b35277d it was seen to fail with the cap
+lowered to 10% (10.6%, FAIL), and on a copy of that DEF in which every
+``INVx1`` and ``FAx1`` was made SLVT (40.8%). The share is one of cells, not
+of area or leakage.
 
 Port register skew
 ------------------
